@@ -66,7 +66,15 @@ export ECO_SETUP_MOVES := sizeup,swap
 # arrival: sign-off's FF view of run F6 put the inputs' reference 26.6 ps
 # before it
 export ECO_PORT_HOLD_PS := 30
-ECO_SETTINGS := RCX_RULES SETUP_MARGIN_PS ECO_SLEW_PS ECO_HOLD_PS ECO_HOLD_SETUP_PS ECO_HOLD_MARGIN_PS ECO_HOLD_BUFFER_PERCENT ECO_SETUP_MOVES ECO_PORT_HOLD_PS HOLD_CELLS REPAIR_PASSES SIGNAL_LAYERS TRUNK_LAYERS ROUTE_ADJUSTMENTS ROUTE_ITERATIONS DONT_USE
+# Clock balance on the routed tree: early branches are slowed toward a floor
+# CLOCK_BALANCE_SPREAD_PS under the latest sink, at SS and at FF. On run
+# F7b's tree (103.5 ps of skew at SS) a floor at SS alone left 82.5 ps at FF
+# with 60 ps and 78.1 with 45; both corners at 45 gave 61.5, 67.3 and 74.1 ps
+# at SS, TT and FF. The slew bound keeps the clock pins under the 60 ps limit
+# at TT, which reads about 5% under SS on this tree.
+export CLOCK_BALANCE_SPREAD_PS := 45
+export CLOCK_BALANCE_SLEW_PS := 55
+ECO_SETTINGS := RCX_RULES CLOCK_BALANCE_SPREAD_PS CLOCK_BALANCE_SLEW_PS SETUP_MARGIN_PS ECO_SLEW_PS ECO_HOLD_PS ECO_HOLD_SETUP_PS ECO_HOLD_MARGIN_PS ECO_HOLD_BUFFER_PERCENT ECO_SETUP_MOVES ECO_PORT_HOLD_PS HOLD_CELLS REPAIR_PASSES SIGNAL_LAYERS TRUNK_LAYERS ROUTE_ADJUSTMENTS ROUTE_ITERATIONS DONT_USE
 ROUTE_SETTINGS := SLEW_MARGIN_PERCENT ROUTE_TIMING_REPAIR SIGNAL_LAYERS TRUNK_LAYERS ROUTE_ADJUSTMENTS ROUTE_ITERATIONS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS SETUP_MOVES REPAIR_TNS_PERCENT REPAIR_PASSES DONT_USE
 
 # Final views
@@ -117,7 +125,7 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_2_detail_route.hash
 # Timing ECO on the routed database: Vt swaps that keep the routing, then
 # hold delay cells with the nets that they touch routed again
 $(FLOW_DIR)/5_3_eco.hash: FORCE $(FLOW_DIR)/5_2_detail_route.odb
-	$(call stage_hash,$(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILES) $(LOAD) $(REPAIR_SDC) flow/scripts/5_3_eco.tcl flow/scripts/5_3_eco_apply.tcl flow/scripts/5_3_eco_hold.tcl flow/scripts/5_3_eco_buffers.tcl flow/scripts/5_3_eco_route.tcl flow/scripts/5_3_eco_report.tcl,$(ECO_SETTINGS))
+	$(call stage_hash,$(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILES) $(LOAD) $(REPAIR_SDC) flow/scripts/5_3_eco.tcl flow/scripts/clock_balance.tcl flow/scripts/net_procs.tcl flow/scripts/5_3_eco_apply.tcl flow/scripts/5_3_eco_hold.tcl flow/scripts/5_3_eco_buffers.tcl flow/scripts/5_3_eco_route.tcl flow/scripts/5_3_eco_report.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	$(call run_openroad,flow/scripts/5_3_eco.tcl,5_3_eco)

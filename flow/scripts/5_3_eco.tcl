@@ -3,6 +3,7 @@
 # footprint and pin layout, so the routing can stay as it is.
 source flow/scripts/load.tcl
 source flow/scripts/repair_constraints.tcl
+source flow/scripts/clock_balance.tcl
 read_db $flow_dir/5_2_detail_route.odb
 set_parasitics
 
@@ -40,6 +41,11 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Clock branches that routing left early move to slower Vt first, so that the
+# setup and hold work below sees the clock as it will be
+clock_balance [$block findNet clk_trunk_net_2] $::env(CLOCK_BALANCE_SPREAD_PS) $::env(CLOCK_BALANCE_SLEW_PS)
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence vt_swap \
   -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
 

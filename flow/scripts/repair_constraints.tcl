@@ -31,11 +31,25 @@ proc read_repair_constraints {{port_hold_ps 0}} {
   set written [file join $::report_dir repair_constraints.sdc]
   write_sdc -no_timestamp -digits 3 $written
   set handle [open $written]
-  set lines [split [read $handle] \n]
+  set text [read $handle]
   close $handle
+
+  # The resets' bound ignores clock latency, in sign-off the reference pin's
+  # too, so their input delays stay on the clock edge. Shifted, they added
+  # the mean arrival to each reset path (run F7b's tree with its clock
+  # balance: rst_n at -30.5 ps here and +177 ps in the sign-off session).
+  set unshifted {}
+  foreach {match port} [regexp -all -inline {set_max_delay -ignore_clock_latency\\?\s*-from \[get_ports \{([^\}]+)\}\]} $text] {
+    lappend unshifted $port
+  }
+  if {![llength $unshifted] && [string match *-ignore_clock_latency* $text]} {
+    error "repair constraints: no port read from the -ignore_clock_latency bounds in $written"
+  }
+
   set shifted 0
-  foreach line $lines {
+  foreach line [split $text \n] {
     if {![regexp {^set_(input|output)_delay\s+(-?[0-9.]+)\s+(.*)$} $line -> direction delay rest]} continue
+    if {[regexp {\[get_ports \{([^\}]+)\}\]} $rest -> port] && $port in $unshifted} continue
     if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $rest -> clock]} {
       error "repair constraints: no clock in '$line'"
     }
@@ -54,7 +68,7 @@ proc read_repair_constraints {{port_hold_ps 0}} {
     }
   }
   if {$shifted == 0} { error "repair constraints: no port delay found in $written" }
-  puts "repair constraints: $shifted port delays shifted by the mean clock arrival"
+  puts "repair constraints: $shifted port delays shifted by the mean clock arrival, [llength $unshifted] reset ports kept on the edge"
 
   # The test ports are left free, so the scan enable tree gets slew repair
   # and the shift paths get hold repair along with the functional ones
