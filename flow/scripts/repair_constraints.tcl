@@ -36,8 +36,9 @@ proc read_repair_constraints {{port_hold_ps 0}} {
 
   # The resets' bound ignores clock latency, in sign-off the reference pin's
   # too, so their input delays stay on the clock edge. Shifted, they added
-  # the mean arrival to each reset path (run F7b's tree with its clock
-  # balance: rst_n at -30.5 ps here and +177 ps in the sign-off session).
+  # the mean arrival to each reset path (run F7's routed database after the
+  # ECO with the clock balance: rst_n at -30.5 ps here, and the worst bounded
+  # path at +177 ps in a sign-off session).
   set unshifted {}
   foreach {match port} [regexp -all -inline {set_max_delay -ignore_clock_latency\\?\s*-from \[get_ports \{([^\}]+)\}\]} $text] {
     lappend unshifted $port
