@@ -281,3 +281,23 @@ macro area. The last column names the record of each run that decided something.
      - 12 (sign-off, at the trunk)
      - 26,244 (cells 11,662 + macros 14,582)
      - F7: make signoff with the new tree, floorplan and ECO
+   * - C5
+     - f69848d, F7b's final database
+     - clock balance by Vt on the routed tree, no data repair after it
+     - -19.3 (sign-off, SS-only balance)
+     -
+     - +4.3 (sign-off)
+     - 0
+     - 0 (no wire changed)
+     -
+     - C5: clock balance on the routed tree by Vt
+   * - E1
+     - parent of f69848d, F7's routed database
+     - the ECO with the clock balance at SS, to its route
+     - +11.0 (func SDC, extracted)
+     -
+     - +6.9 (repair view, FF)
+     - 0
+     - 0 (router)
+     -
+     - E1: the ECO with the clock balance on F7's routed database
