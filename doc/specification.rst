@@ -1089,6 +1089,18 @@ root drives the long wire out to each copy. Every branch on the root net then
 gets as many delay buffers as fit below the mean sink arrival of the slowest
 branch, in at most three passes.
 
+The tree stage balances on estimated wires, and routing moves the branches
+apart again. In run F7b the branch means at SS spread from 302 to 395 ps after
+routing, against 331 to 346 ps at the tree stage, mostly on the long feeds to
+copied leaves and on the ring pairs' level-1 nets. The ECO therefore balances
+the routed tree once more, on extracted parasitics and by Vt alone, so no wire
+changes. Top down, a tree cell whose earliest sink lies more than 45 ps under
+the clock's latest sink, at SS or at FF, moves to LVT and then RVT, as long as
+none of its sinks passes the latest arrival and no sink's slew passes 55 ps at
+SS. On F7b's tree this took skew from 103.5 to 61.5 ps at SS and from 98.6 to
+74.1 ps at FF (run C5). It can only delay sinks, so the insertion delay stays
+that of the latest sink.
+
 Skew counts the sequential sinks, which are the flip-flops and the SRAM clock
 pins. A gate's clock pin is a node of the tree and is listed apart.
 
@@ -1159,6 +1171,18 @@ without them.
      - repair after the clock tree and at global route
      - Routing adds to the placement estimates, so slew and capacitance are
        repaired to 80% of their limits.
+   * - clock balance floor
+     - 45 ps under the latest sink, at SS and FF
+     - the ECO's clock balance after detailed routing
+     - The late branches are wire-heavy and shrink less from SS to FF. On
+       run F7b's tree a floor at SS alone left 82.5 ps of skew at FF with
+       60 ps and 78.1 ps with 45 ps. Both corners at 45 ps gave 74.1 ps at
+       FF; 35 ps gained nothing more (run C5).
+   * - clock balance slew bound
+     - 55 ps at SS
+     - the same
+     - Clock-pin slew is limited to 60 ps at TT, and on this tree TT reads
+       about 5% under SS (57.0 ps at TT for 59.7 ps at SS in run F7b).
    * - ECO slew bound
      - 288 ps at SS
      - the ECO after detailed routing
