@@ -17,6 +17,44 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $cleared signal nets routed again on their guides"
 
+# Wide trunk wires as the router sees them. The router reads a kept wire at
+# its layer's default width and ignores the wire's non-default rule, so it saw
+# the 0.16 um trunk as 0.032 um wide and laid signals 0.032 um from its edge,
+# where the LEF asks 0.072 um (run F7b, 12 spacing markers at sign-off).
+# Each wide segment therefore gets a patch of its own size, which the router
+# reads at full width. The wire itself stays as it is.
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set encoder [odb::dbWireEncoder]
+set patched 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  set wide {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      if {min([$shape getDX], [$shape getDY]) <= [$layer getWidth]} continue
+      lappend wide [list $layer [$shape xMin] [$shape yMin] [$shape getDX] [$shape getDY]]
+    }
+  }
+  if {![llength $wide]} continue
+  $encoder append $wire
+  foreach segment $wide {
+    lassign $segment layer x y dx dy
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect 0 0 $dx $dy
+  }
+  $encoder end
+  incr patched [llength $wide]
+}
+puts "ECO route: $patched wide segments of the trunk patched at full width"
+
 set list $flow_dir/5_3_eco_no_access.txt
 if {[file exists $list]} {
   set handle [open $list]
