@@ -281,3 +281,23 @@ macro area. The last column names the record of each run that decided something.
      - 12 (sign-off, at the trunk)
      - 26,244 (cells 11,662 + macros 14,582)
      - F7: make signoff with the new tree, floorplan and ECO
+   * - F7c
+     - F7b's ECO database
+     - ECO route with the trunk nets routed again, fill, final, GDS (not kept)
+     - -5.0 (flow's extraction)
+     - -5.0
+     - +0.6 (repair view)
+     - 0
+     - 0 (sign-off routing)
+     -
+     - F7c and F7d: the ECO route beside the trunk
+   * - F7d
+     - dacd1f6, F7b's ECO database
+     - ECO route with the kept trunk patched at full width, fill, final, GDS
+     - -6.5 (flow's extraction)
+     - -6.5
+     - +3.1 (repair view)
+     - 0
+     - 0 (sign-off routing)
+     - 26,244 (cells 11,662 + macros 14,582)
+     - F7c and F7d: the ECO route beside the trunk
