@@ -22,7 +22,8 @@ puts "ECO route: $cleared signal nets routed again on their guides"
 # the 0.16 um trunk as 0.032 um wide and laid signals 0.032 um from its edge,
 # where the LEF asks 0.072 um (run F7b, 12 spacing markers at sign-off).
 # Each wide segment therefore gets a patch of its own size, which the router
-# reads at full width. The wire itself stays as it is.
+# reads at full width. The wire itself stays as it is, and the patches stay
+# on it on the same metal; the extraction leaves them out.
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
