@@ -101,7 +101,8 @@ extraction at SS.
      - -0.8 to -0.5
 
 In F7d, sign-off's placement, grid and macros checks pass, and antenna is
-N/A for the kit. The routing check fails only on its pending row, which now
+N/A for the kit. On the new GDS, drc passes on its sample of 98 of the die's
+486 windows, and lvs passes. The routing check fails only on its pending row, which now
 covers nothing and has been removed. The timing checks and the rest of
 sign-off were not run on F7d. Its setup miss (-6.5 ps on one endpoint) and the
 skew and insertion-delay misses stand as in F7b.
