@@ -92,3 +92,9 @@ balance can move the mean later only as far as the RVT cells reach. The
 insertion delay (402.5 ps at SS) is untouched. Timing on the swapped database
 without the ECO's data repair was -19.3 ps setup at SS (28 endpoints) and
 +4.3 ps hold. The ECO repairs on the balanced clock (run E1).
+
+At the tree stage, on F7's placement and placement estimates, two settings of
+the tree builder were tried first against the spread inside the gated trees.
+``-distance_between_buffers 50`` gave 95.1 ps of estimated skew (68.0 ps
+without it) with the same long level-1 nets, and ``-sink_clustering_levels 3``
+gave a tree identical to F7's. Neither went further.

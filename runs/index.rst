@@ -321,3 +321,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (router)
      -
      - E1: the ECO with the clock balance on F7's routed database
+   * - F8
+     - ad88af0, ECO on at 445f23b
+     - make signoff from a clean clone, with the clock balance and the trunk patches in the ECO
+     - +9.6 (sign-off)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,233 (cells 11,651 + macros 14,582)
+     - F8: make signoff with the clock balance in the ECO
