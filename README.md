@@ -10,44 +10,38 @@ hardened once and placed sixteen times on the chip.
 
 ![Routed jdc block](runs/images/routed.png)
 
-The picture is the final database of run F7b (see runs/), 264 x 179 um, at
-commit f19ed6b: the eight ring SRAMs in facing pairs along the north edge, the
-two shift maps on the south edge west of centre, the line delay in the
-southeast.
+The picture is the final database of run F8 (see runs/), 264 x 179 um: the
+eight ring SRAMs in facing pairs along the north edge, the two shift maps on
+the south edge west of centre, the line delay in the southeast.
 
 ## Status
 
-The block is **not signed off**. Run F6 (`make signoff` from a clean
-checkout, commit 8a346b8, at 86d8b00 for sign-off) is the last run whose
-sign-off and project scripts all ran: `SIGNOFF FAIL`, 27 checks pass and only
-slack fails, on hold at FF and TT. The figures under Targets and results are
-F6's unless a row names another run.
+The block is **not signed off**. Run F8 (`make signoff THREADS=8 RECORD=1`
+from a clean clone of commit ad88af0, with the ECO and every later stage at
+commit 445f23b, which changed only the ECO's route script before the ECO ran;
+runs/f8_make_signoff.rst) gives `SIGNOFF FAIL` with 25 checks passing. Setup
+(+9.6 ps at SS), hold (+4.2 ps at FF), port skew (37.3 ps), routing (0
+markers) and the rest pass. The one miss of sign-off is slew at SS on 4 pins
+(up to 344.3 ps against 320), on the loads of a flop that the ECO's hold pass
+moved to RVT after its slew swaps had run; the fix is known and has not been
+run. Among the project scripts only the insertion delay at SS misses (387.7
+ps against 350). Slack and clocks fail in that run only because their
+pending rows no longer covered anything, and those rows are gone. The
+figures under Targets and results are F8's unless a row names another run.
 
-Since F6 the flow has changed at the causes of its misses, and each change
-was judged on F6's databases (runs C3, H2, C4 in runs/):
+What changed since run F7b, each judged first on F7's databases:
 
-- the core sits 1.08 um from the die's west and east edges, in the outline
-  of RTL freeze, so the starting utilization is 54.67% (the floorplan check
-  passes; 55.07% in F6's core)
-- the clock tree is built and balanced on the clock wire values of the routed
-  tree (20.5 ohm/um, from F6's extraction), which on F6's placement gave skew
-  59.5 ps at SS (86.6 in F6) and insertion delay 355.9 ps (367.1)
-- the ECO repairs the setup that its Vt swaps leave by sizing, then puts HB
-  delay cells on the hold that is left, and routes again; on F6's ECO
-  database hold went from -35.6 to +8.6 ps at FF with setup kept at +10.8 ps
-
-Run F7, `make signoff` from a clean checkout of commit 30ca269, stopped in the
-ECO: the Vt swaps left setup at -22.1 ps, and the detailed route of the hold
-cells stopped on a pin without an access point. Run F7b carried F7's build on
-from its routed database at commit f19ed6b, whose ECO sizes for setup and
-routes every signal net again on its guides. Its sign-off gives `SIGNOFF
-FAIL`: hold now passes at SS, TT and FF in both modes, and 25 checks pass,
-but setup misses by 6.5 ps at SS on one endpoint, the new route of every
-signal net left 12 spacing markers against the wide trunk net, and one port
-register's clock skew is 56.1 ps against 44.4. Its clock tree came out much
-later than estimated (skew 103.5 ps, insertion delay 402.5 ps at SS), where
-the same settings gave 59.5 and 355.9 ps on F6's placement. The F7b figures
-are in runs/f7_make_signoff.rst, and every miss stands in signoff/pending.
+- the ECO balances the routed clock tree by Vt before its data repair,
+  delaying early branches at SS and FF up to the latest sink without
+  touching a wire; on F7b's tree skew went from 103.5 to 61.5 ps at SS and
+  from 98.6 to 74.1 ps at FF (run C5)
+- the repair constraints keep the reset ports' input delays on the clock
+  edge, since their bound ignores clock latency; shifted, they had shown a
+  false -30.5 ps in the ECO (run E1)
+- the ECO route patches the wide trunk segments at full width, since the
+  router reads a kept wire at the layer's default width; F7b's 12 spacing
+  markers at the trunk are gone and the clock wires are unchanged (runs F7c,
+  F7d)
 
 **RTL freeze** was declared at commit da66ba9. Two RTL changes came after it,
 each with its reason:
@@ -97,31 +91,30 @@ Closed:
 - the RTL at LAGS 5 with all 11 macros, matching the model bit for bit over the
   eleven bench runs, and on the synthesized and final netlists (gate-level
   simulation)
-- sign-off on run F6: setup in both modes at SS, TT and FF (+10.7 ps at SS),
-  static IR drop (0.98%, an estimate), electrical, clocks (clock-pin slew 42.4
-  ps, port skew 30.4 ps), DRC, LVS, routing, parasitics, equivalence, the
-  comparison with the RTL, crossings, structure, power, coverage (lines 100%,
-  branches 99.5%), mutants (27 of 30, 17 of 20), the die-area goal, and the
-  record (runs/signoff.csv)
+- sign-off on run F8: setup and hold in both modes at SS, TT and FF, clocks
+  (clock-pin slew 57.0 ps at TT, port skew 37.3 ps), routing, DRC, LVS,
+  parasitics, equivalence, the comparison with the RTL, crossings, structure,
+  power and static IR drop (1.12%, estimates), coverage (lines 100%, branches
+  99.5%), mutants (27 of 30, 17 of 20), the die-area goal, and the record
+  (runs/signoff.csv)
+- skew over every sink at SS, TT and FF (56.7, 54.2, 62.1 ps, run F8)
 - scan: 16 chains (15 of 667 to 668 flops on clk, one of 76 on reg_clk),
   restitched by clock leaf after the tree and flushed end to end on the final
   netlist; the four-state reset simulation on the RTL and the synthesized
-  netlist; SLVT share 4.73%
+  netlist; the SLVT share; the floorplan rules
 - the hand-off views, each read back
-- hold at SS, TT and FF in both modes (run F7b, with the ECO's delay cells)
 - the starting utilization, 54.67% in the core within the die of RTL freeze
 
 Open (each in signoff/pending):
-- run F7b: setup -6.5 ps at SS on one endpoint, 12 spacing markers between
-  signal nets and the trunk net clk_trunk_net_1, and port skew 56.1 ps on
-  stream_data[101]; F6 met all three and missed hold (-35.6 ps at FF), which
-  F7b meets
-- insertion delay 402.5 ps at SS against 350 and skew 103.5 ps against 80 in
-  run F7b (best 347.4 ps in run F5a, 59.5 ps in run C3): the routed clock
-  tree differs from the tree stage's estimate by 20 to 40 ps from one
-  placement to the next
-- no run from a clean checkout has gone through at the present commit: F7
-  stopped in the ECO, and F7b carried F7's build on from its routed database
+- slew at SS on 4 pins, up to 344.3 ps against 320 (run F8). The ECO's hold
+  passes move cells to RVT after the slew swaps have run, and check setup
+  slack but not the slew that the cell drives. Holding those swaps to the
+  ECO's slew bound, or repeating the slew swap after them, is the fix; it has
+  not been run.
+- insertion delay 387.7 ps at SS against 350 (320.1 TT and 288.9 FF pass),
+  under the three-attempt rule after eight attempts, best 347.4 ps (run F5a).
+  The clock pin is in the southwest corner, the trunk takes about 130 ps to
+  the root, and the clock balance can only delay early branches.
 - a TUSER on an intact line is taken as an error of that line, so a line that
   follows one that lost both its end and its TLAST is lost (specification,
   Framing of the live stream)
@@ -141,29 +134,30 @@ path through an SRAM, and the power and IR figures, are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | 2,048 cycles a line | 2,048 | F6, 86d8b00 |
-| Latency | fixed, at most 40 cycles | 36, constant | F6, 86d8b00 |
+| Throughput | 2,048 cycles a line | 2,048 | F8, 445f23b |
+| Latency | fixed, at most 40 cycles | 36, constant | F8, 445f23b |
 | Seed loop | at most 13 cycles | 11 by the pipeline schedule; the RTL assertion (limit 13) held on every window of every run | F6, 86d8b00 |
-| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 100%, branches 99.5%; 27 of 30 and 17 of 20 mutants caught | F6, 86d8b00 |
-| Size | about 50,000 cells, LAGS 5 to 9 | 71,708 cells after synthesis at LAGS 5, 85,727 placed with taps, fill and buffers | F6, 8a346b8 |
+| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 100%, branches 99.5%; 27 of 30 and 17 of 20 mutants caught | F8, 445f23b |
+| Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells after synthesis at LAGS 5, 86,161 placed with taps, fill and buffers | F8, 445f23b |
+| Slew | 320 ps at every pin | 4 pins over at SS, up to 344.3 ps (open); TT and FF pass | F8, 445f23b |
 | Outline | 1.5:1, 54% starting utilization | core 261.792 x 174.960 um in the die of RTL freeze, 54.67% starting | F7, 30ca269 |
 | Die area | at most 47,322 um2 | 47,321.3 um2 | F6, 8a346b8 |
-| Setup, routed | 0 ps at SS, TT, FF, both modes | +10.7 ps func SS, +193.6 TT, +248.4 FF; shift +5.57 ns (F7b: -6.5 ps func SS, 1 endpoint) | F6, 8a346b8 |
-| Hold, routed | 0 ps at SS, TT, FF, both modes | passes at every corner and mode (F6: +13.7 ps SS, -16.7 TT, -35.6 FF) | F7b, f19ed6b |
-| Clock-pin slew | 60 ps at TT | 42.4 ps | F6, 8a346b8 |
-| Port register skew | 5% of the period | 30.4 ps (F7b: 56.1 ps on one register) | F6, 8a346b8 |
-| Skew | 80 ps over every sink | 86.6 ps SS, 79.4 TT, 77.2 FF (F7b: 103.5 SS, 98.0 TT; C3 on F6's placement: 59.5 SS, 53.2 FF) | F6, 8a346b8 |
-| Insertion delay | 350 ps from the clk pin | 367.1 ps SS, 303.0 TT, 271.6 FF (F7b: 402.5 SS; best 347.4, F5a) | F6, 8a346b8 |
-| SLVT share | at most 28% of cells | 5.98% (F6: 4.73%) | F7b, f19ed6b |
-| Routing | no marker, no open | 0 and 0 (F7b: 12 spacing markers at the trunk) | F6, 8a346b8 |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on sign-off's sample of windows) | F6, 8a346b8 |
-| Power | at the workload | 72.8 mW, of which 40.3 mW SRAM and 8.1 mW clock (estimate) | F6, 8a346b8 |
-| Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 0.96% VDD, 0.98% VSS at the workload; 1.22% at 1.25 times (estimate) | F6, 8a346b8 |
-| Scan flush | every chain | 16 chains flush (longest 668 flops) | F7b, f19ed6b |
+| Setup, routed | 0 ps at SS, TT, FF, both modes | +9.6 ps func SS, +143.6 TT, +190.1 FF; shift +5.61 ns | F8, 445f23b |
+| Hold, routed | 0 ps at SS, TT, FF, both modes | +10.0 ps SS, +9.2 TT, +4.2 FF, both modes | F8, 445f23b |
+| Clock-pin slew | 60 ps at TT | 57.0 ps | F8, 445f23b |
+| Port register skew | 5% of the period | 37.3 ps | F8, 445f23b |
+| Skew | 80 ps over every sink | 56.7 ps SS, 54.2 TT, 62.1 FF | F8, 445f23b |
+| Insertion delay | 350 ps from the clk pin | 387.7 ps SS (open), 320.1 TT, 288.9 FF; best at SS 347.4 (F5a) | F8, 445f23b |
+| SLVT share | at most 28% of cells | 5.18% | F8, 445f23b |
+| Routing | no marker, no open | 0 and 0 | F8, 445f23b |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on sign-off's sample of windows) | F8, 445f23b |
+| Power | at the workload | 72.3 mW, of which 40.3 mW SRAM and 7.5 mW clock (estimate) | F8, 445f23b |
+| Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 1.12%, sign-off's figure (estimate) | F8, 445f23b |
+| Scan flush | every chain | 16 chains flush (longest 668 flops) | F8, 445f23b |
 
 The worst setup and hold path of each mode and corner is in
-runs/f6_worst_paths.rst, and the power grid with its IR report in
-runs/f6_ir.txt.
+runs/f8_worst_paths.rst. The power grid with its IR report of run F6 is in
+runs/f6_ir.txt; the grid has not changed since.
 
 ## Hand-off views
 
@@ -230,6 +224,6 @@ checkout took 10.5 minutes on 8 threads (commit f19ed6b).
 views, runs the whole sign-off and then the project scripts (skew and insertion
 delay at three corners, scan flush on the final netlist, four-state reset, SLVT
 share, floorplan rules, read-back of the hand-off views), and fails at the end
-if any step failed; `RECORD=1` also writes runs/signoff.csv. Run F6 took 104.5
+if any step failed; `RECORD=1` also writes runs/signoff.csv. Run F8 took 112
 minutes on 8 threads. Stages: `make synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `gds`, `handoff`, `check-handoff`.
