@@ -1136,6 +1136,10 @@ open items (runs/f6_worst_paths.rst). Insertion delay moves by about 10 ps from
 one placement to the next, since the latest sinks sit behind gated trees whose
 gate at the root drives a long wire to the first buffer of its tree.
 
+In run F8, with the clock balance after routing, skew is 56.7 ps at SS, 54.2
+ps at TT and 62.1 ps at FF, and insertion delay is 387.7, 320.1 and 288.9 ps.
+The insertion delay at SS stays an open item (runs/f8_make_signoff.rst).
+
 Implementation margins
 ----------------------
 
