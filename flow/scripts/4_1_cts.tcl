@@ -80,11 +80,6 @@ proc prune {net} {
   }
 }
 
-# The clock output of a tree buffer or a clock gate
-proc clock_output {inst} {
-  return [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
-}
-
 # Flop and SRAM clock pins below a branch head, through buffers and gates
 proc sinks_below {inst} {
   set sinks {}

@@ -23,10 +23,6 @@ proc balance_arrivals {pin} {
   return [list $late $early]
 }
 
-proc balance_output {inst} {
-  return [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
-}
-
 # Flop and SRAM clock pins below each tree cell, and the cells top down
 proc balance_tree {root_net} {
   upvar sinks sinks order order
@@ -46,7 +42,7 @@ proc balance_tree {root_net} {
         lappend order $inst
         dict set sinks $inst {}
         dict set parent $inst $owner
-        lappend queue [list [[balance_output $inst] getNet] $inst]
+        lappend queue [list [[clock_output $inst] getNet] $inst]
         continue
       }
       set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -60,16 +56,20 @@ proc balance_tree {root_net} {
 
 # Earliest and latest sink at each corner, and the worst slew
 proc balance_span {pins} {
-  set span {1e9 -1e9 1e9 -1e9}
+  set late_low 1e9
+  set late_high -1e9
+  set early_low 1e9
+  set early_high -1e9
   set slew 0
   foreach pin $pins {
     lassign [balance_arrivals $pin] late early
-    lassign $span late_low late_high early_low early_high
-    set span [list [expr {min($late_low, $late)}] [expr {max($late_high, $late)}] \
-      [expr {min($early_low, $early)}] [expr {max($early_high, $early)}]]
+    set late_low [expr {min($late_low, $late)}]
+    set late_high [expr {max($late_high, $late)}]
+    set early_low [expr {min($early_low, $early)}]
+    set early_high [expr {max($early_high, $early)}]
     set slew [expr {max($slew, [get_property $pin slew_max] * 1.0)}]
   }
-  return [list {*}$span $slew]
+  return [list $late_low $late_high $early_low $early_high $slew]
 }
 
 proc clock_balance {root_net spread slew_limit} {
