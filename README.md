@@ -218,7 +218,7 @@ own checks (no unconstrained endpoint, no constraint that matches nothing, legal
 macros, every supply pin connected, the floorplan and scan rules),
 `signoff run --early` on the globally placed database, and the four-state reset
 simulation on the RTL and the synthesized netlist. `.ci/run` calls it. A clean
-checkout took 10.5 minutes on 8 threads (commit f19ed6b).
+checkout took 6.8 minutes on 8 threads (commit c95a341).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off and then the project scripts (skew and insertion
