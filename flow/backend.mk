@@ -125,7 +125,7 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_2_detail_route.hash
 # Timing ECO on the routed database: Vt swaps that keep the routing, then
 # hold delay cells with the nets that they touch routed again
 $(FLOW_DIR)/5_3_eco.hash: FORCE $(FLOW_DIR)/5_2_detail_route.odb
-	$(call stage_hash,$(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILES) $(LOAD) $(REPAIR_SDC) flow/scripts/5_3_eco.tcl flow/scripts/clock_balance.tcl flow/scripts/net_procs.tcl flow/scripts/5_3_eco_apply.tcl flow/scripts/5_3_eco_hold.tcl flow/scripts/5_3_eco_buffers.tcl flow/scripts/5_3_eco_route.tcl flow/scripts/5_3_eco_report.tcl,$(ECO_SETTINGS))
+	$(call stage_hash,$(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILES) $(LOAD) $(REPAIR_SDC) flow/scripts/5_3_eco.tcl flow/scripts/clock_balance.tcl flow/scripts/net_procs.tcl flow/scripts/5_3_eco_apply.tcl flow/scripts/5_3_eco_hold.tcl flow/scripts/5_3_eco_slew.tcl flow/scripts/slew_swap.tcl flow/scripts/5_3_eco_buffers.tcl flow/scripts/5_3_eco_route.tcl flow/scripts/5_3_eco_report.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	$(call run_openroad,flow/scripts/5_3_eco.tcl,5_3_eco)

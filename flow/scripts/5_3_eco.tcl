@@ -4,6 +4,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/repair_constraints.tcl
 source flow/scripts/clock_balance.tcl
+source flow/scripts/slew_swap.tcl
 read_db $flow_dir/5_2_detail_route.odb
 set_parasitics
 
@@ -49,36 +50,9 @@ clock_balance [$block findNet clk_trunk_net_2] $::env(CLOCK_BALANCE_SPREAD_PS) $
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence vt_swap \
   -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
 
-# Slew. Routing can leave a weak driver on a longer wire than placement
-# estimated (run F3b: an AO21x1 at 323 ps on a 42 um net). A driver of a pin
-# over ECO_SLEW_PS at SS moves to SLVT, whose drive is stronger in the same
-# footprint.
-set slow_pins 0
-set swapped_drivers {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set driver NULL
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
-    }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} continue
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} { set worst $slew }
-  }
-  if {$driver eq "NULL" || $worst <= $::env(ECO_SLEW_PS)} continue
-  incr slow_pins
-  set master [[$driver getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
-  set faster [[ord::get_db] findMaster ${stem}SL]
-  if {$faster eq "NULL"} continue
-  $driver swapMaster $faster
-  lappend swapped_drivers [$driver getName]
-}
-puts "ECO: $slow_pins nets over $::env(ECO_SLEW_PS) ps of slew, [llength $swapped_drivers] drivers moved to SLVT"
+# Slew: drivers of pins over ECO_SLEW_PS at SS move to SLVT
+lassign [slew_swap $block $::env(ECO_SLEW_PS) 0] slow_nets swapped_drivers
+puts "ECO: $slow_nets nets over $::env(ECO_SLEW_PS) ps of slew, [llength $swapped_drivers] drivers moved to SLVT"
 
 set report $report_dir/5_3_eco_setup_swaps.txt
 report_setup_hold $report 0

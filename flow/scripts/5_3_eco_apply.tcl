@@ -27,13 +27,15 @@ puts "ECO: $count cells swapped to another Vt"
 
 write_db $flow_dir/5_3_eco_setup.odb
 
-# Hold: Vt swaps in four passes, each in a session of its own, then delay
-# cells for what is left, with the nets that they touch routed again. The
-# last step checks that every signal net has its wires.
+# Hold: Vt swaps in four passes, each in a session of its own, slew checked
+# again after them, then delay cells for what is left, with the nets that
+# they touch routed again. The last step checks that every signal net has its
+# wires.
 foreach pass {1 2 3 4} {
   set ::env(ECO_HOLD_PASS) $pass
   exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_hold.tcl >@ stdout 2>@ stderr
 }
+exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_slew.tcl >@ stdout 2>@ stderr
 exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_buffers.tcl >@ stdout 2>@ stderr
 
 # The detailed route runs again while it stops on pins without an access
