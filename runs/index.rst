@@ -331,3 +331,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,233 (cells 11,651 + macros 14,582)
      - F8: make signoff with the clock balance in the ECO
+   * - F9
+     - 7148b8a from F8's detailed route
+     - ECO with slew checked after the hold swaps, to sign-off
+     - +12.8 (sign-off)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,233 (cells 11,651 + macros 14,582)
+     - F9: the ECO with slew checked after the hold swaps
