@@ -341,3 +341,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,233 (cells 11,651 + macros 14,582)
      - F9: the ECO with slew checked after the hold swaps
+   * - F10
+     - 7148b8a, clean clone
+     - make signoff from a clean clone, record on
+     - +6.8 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 26,232 (cells 11,650 + macros 14,582)
+     - F10: make signoff from a clean clone at 7148b8a

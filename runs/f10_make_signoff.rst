@@ -1,0 +1,50 @@
+===============================================
+F10: make signoff from a clean clone at 7148b8a
+===============================================
+
+Run F10 ran ``make signoff THREADS=8 RECORD=1`` in a clean clone beside the
+project, built from commit 7148b8a; the clone moved to 32cba84, which changes
+only runs/ and signoff/pending, before the sign-off step. Every check passed
+but one, so the verdict was SIGNOFF FAIL:
+
+::
+
+  FAIL  clocks   slew/func/TT, slew/shift/TT: 60.183 ps (limit 60) on u_shift_map.pairing[47], [96], [75], [97] clock pins
+  PASS  lock 2/2 compared, electrical 13/13, slack 36/36, and every other group
+
+The four pins hang on one leaf, clknet_3_2__leaf_u_shift_map.pairing_clock,
+driven by clkbuf_3_2__f_u_shift_map.pairing_clock (BUFx16f_ASAP7_75t_SL, 15
+sinks, input slew about 33 ps). The pins stood at 60.0 ps at TT on the routed
+database before the ECO, so the tree and its routing left them there; the
+clock balance did not cause it. None of the ECO sessions loads the TT
+corner, so nothing looked at this limit after routing.
+
+F10's tree differs from F8's on the same placement: 3_place.odb is the same,
+4_1_cts.odb is not. Commit c95a341 moved clock_output into net_procs.tcl,
+which the tree stage sources, and the tree stage ran again; its result on
+F7's placement had been the same, on F8's it is not. Two tree runs of the same
+inputs at 8 threads (F9's and F10's 4_1_cts.odb) gave the same database.
+
+ECO lines of the run:
+
+::
+
+  clock balance: 941 cells, sinks from 294.9 to 388.2 ps at SS
+  clock balance: 307 cells to a slower Vt, sinks from 342.2 to 388.1 ps at SS
+  ECO: 853 swaps found
+  ECO hold passes: 461, 358, 188, 21 paths under 5 ps at FF
+  ECO slew after hold: drivers moved to SLVT: record[52], record[121]
+  ECO hold cells: 976 cells added
+  ECO, after the swaps and the hold cells, on extracted parasitics:  worst slack max 6.8   worst slack min 4.4
+
+Sign-off's figures (runs/signoff.csv of the run): setup slack +6.8 ps, hold
+slack +4.4 ps, power 72.4 mW (estimate, typical-only SRAM model), cell area
+11,649.9 um2, wire length 629,919 um. The project scripts' results of this
+run were not read before its build folder was lost with the machine; the run
+is therefore not used for any figure in the README beyond the clock-pin slew.
+
+Fix, in run F11: a session of the ECO loads TT alone and names each tree
+buffer that drives a register clock pin over 57 ps (95% of the limit) for the
+next drive of its family (BUFx12f, BUFx16f, BUFx24); the hold-cell step sizes
+it, legalizes it and routes its nets again, and a second pass reports the
+clock-pin slew at TT on the final parasitics.
