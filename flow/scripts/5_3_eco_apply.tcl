@@ -36,6 +36,18 @@ foreach pass {1 2 3 4} {
   exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_hold.tcl >@ stdout 2>@ stderr
 }
 exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_slew.tcl >@ stdout 2>@ stderr
+
+# Clock-pin slew at TT: the tree buffers over the bound, for 5_3_eco_buffers.tcl
+# to size. The clock nets still have the wires that 5_3_eco.spef was extracted from.
+proc clock_slew {db spef list report} {
+  set ::env(CLOCK_SLEW_DB) $db
+  set ::env(CLOCK_SLEW_SPEF) $spef
+  set ::env(CLOCK_SLEW_LIST) $list
+  set ::env(CLOCK_SLEW_REPORT) $report
+  exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_clock_slew.tcl >@ stdout 2>@ stderr
+}
+clock_slew $flow_dir/5_3_eco.odb $flow_dir/5_3_eco.spef $flow_dir/5_3_eco_clock_sizes.txt \
+  $report_dir/5_3_eco_clock_slew_before.txt
 exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_buffers.tcl >@ stdout 2>@ stderr
 
 # The detailed route runs again while it stops on pins without an access
@@ -59,3 +71,4 @@ for {set attempt 1} {1} {incr attempt} {
   close $handle
 }
 exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_report.tcl >@ stdout 2>@ stderr
+clock_slew $flow_dir/5_3_eco.odb $flow_dir/5_3_eco_final.spef "" $report_dir/5_3_eco_clock_slew_after.txt

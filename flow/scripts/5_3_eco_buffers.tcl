@@ -50,6 +50,22 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# Tree buffers over the clock-pin slew bound at TT take the next drive
+# (5_3_eco_clock_slew.tcl); they are legalized and routed again with the rest
+set handle [open $flow_dir/5_3_eco_clock_sizes.txt]
+set clock_sizes 0
+foreach line [split [read $handle] \n] {
+  if {$line eq ""} continue
+  lassign $line name old new
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "no cell $name" }
+  if {[[$inst getMaster] getName] ne $old} { error "$name is [[$inst getMaster] getName], not $old" }
+  replace_cell [get_cells $name] [lindex [get_lib_cells $new] 0]
+  incr clock_sizes
+}
+close $handle
+puts "ECO clock slew: $clock_sizes tree buffers sized up"
+
 # Setup that the Vt swaps left, then hold on the result
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence $::env(ECO_SETUP_MOVES) \
   -max_passes $::env(REPAIR_PASSES) -skip_last_gasp

@@ -1,0 +1,83 @@
+# Timing ECO on the routed database: clock-pin slew at TT. The limit on the
+# clock pins of the registers holds at the typical corner, which the other ECO
+# sessions do not load. Run F10 left four flop clock pins of one leaf at
+# 60.2 ps, over the 60 ps limit: the BUFx16f leaf driver of 15 sinks reached
+# 60.0 ps on the routed tree before the ECO. Here a tree buffer that drives a
+# register clock pin over CLOCK_SLEW_TT_PS at TT is named for the next drive
+# of its family and Vt, and 5_3_eco_buffers.tcl sizes it, legalizes it and
+# routes its nets again. A driver with no larger size is listed and left.
+#
+# The session loads TT alone, so it does not source load.tcl. Inputs:
+# CLOCK_SLEW_DB and CLOCK_SLEW_SPEF, the database and its parasitics;
+# CLOCK_SLEW_LIST, the file for the sizes (empty: report only);
+# CLOCK_SLEW_REPORT, the report.
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+suppress_message STA 1111
+suppress_message STA 1212
+define_corners tt
+foreach lib [concat $::env(TT_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner tt $lib
+}
+read_db $::env(CLOCK_SLEW_DB)
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+read_spef -corner tt $::env(CLOCK_SLEW_SPEF)
+set block [ord::get_db_block]
+
+# The drive ladder of the tree buffers
+set ladder {BUFx12f BUFx16f BUFx24}
+set bound $::env(CLOCK_SLEW_TT_PS)
+
+# Worst clock-pin slew of each driver
+set worst [dict create]
+set pins 0
+set overall 0.0
+set overall_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} { error "no slew at [get_full_name $pin]" }
+  incr pins
+  if {$slew > $overall} {
+    set overall $slew
+    set overall_pin [get_full_name $pin]
+  }
+  if {$slew <= $bound} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} { error "[get_full_name $pin]: [llength $driver] drivers on [get_full_name $net]" }
+  set cell [get_full_name [get_cells -of_objects $driver]]
+  if {![dict exists $worst $cell] || $slew > [dict get $worst $cell]} { dict set worst $cell $slew }
+}
+if {$pins == 0} { error "no register clock pins" }
+
+set report [open $::env(CLOCK_SLEW_REPORT) w]
+puts $report [format "clock-pin slew at TT: %d pins, worst %.1f ps at %s, bound %s ps" $pins $overall $overall_pin $bound]
+set sizes {}
+set left 0
+dict for {cell slew} $worst {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} { error "no cell $cell" }
+  set master [[$inst getMaster] getName]
+  set larger ""
+  if {[regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_(?:SL|L|R))$} $master -> size suffix]} {
+    set step [lsearch $ladder $size]
+    if {$step >= 0 && $step + 1 < [llength $ladder]} { set larger [lindex $ladder [expr {$step + 1}]]$suffix }
+  }
+  if {$larger eq ""} {
+    puts $report [format "  %s %s: %.1f ps, no larger drive, left" $cell $master $slew]
+    incr left
+    continue
+  }
+  puts $report [format "  %s %s: %.1f ps, to %s" $cell $master $slew $larger]
+  lappend sizes [list $cell $master $larger]
+}
+close $report
+puts [exec cat $::env(CLOCK_SLEW_REPORT)]
+
+if {$::env(CLOCK_SLEW_LIST) ne ""} {
+  set handle [open $::env(CLOCK_SLEW_LIST) w]
+  foreach size $sizes { puts $handle $size }
+  close $handle
+  puts "ECO clock slew: [llength $sizes] tree buffers to a larger drive, $left left"
+}
