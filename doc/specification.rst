@@ -1136,9 +1136,11 @@ open items (runs/f6_worst_paths.rst). Insertion delay moves by about 10 ps from
 one placement to the next, since the latest sinks sit behind gated trees whose
 gate at the root drives a long wire to the first buffer of its tree.
 
-In run F8, with the clock balance after routing, skew is 56.7 ps at SS, 54.2
-ps at TT and 62.1 ps at FF, and insertion delay is 387.7, 320.1 and 288.9 ps.
-The insertion delay at SS stays an open item (runs/f8_make_signoff.rst).
+In run F11, the run that sign-off passes, with the clock balance after
+routing, skew is 55.0 ps at SS, 55.0 ps at TT and 63.0 ps at FF, and insertion
+delay is 387.7, 321.0 and 289.8 ps. The worst clock-pin slew at TT is 56.6 ps,
+after the ECO gave the worst leaf a larger driver. The insertion delay at SS
+stays an open item (runs/f11_make_signoff.rst).
 
 Implementation margins
 ----------------------

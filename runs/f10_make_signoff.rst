@@ -19,11 +19,16 @@ database before the ECO, so the tree and its routing left them there; the
 clock balance did not cause it. None of the ECO sessions loads the TT
 corner, so nothing looked at this limit after routing.
 
-F10's tree differs from F8's on the same placement: 3_place.odb is the same,
-4_1_cts.odb is not. Commit c95a341 moved clock_output into net_procs.tcl,
-which the tree stage sources, and the tree stage ran again; its result on
-F7's placement had been the same, on F8's it is not. Two tree runs of the same
-inputs at 8 threads (F9's and F10's 4_1_cts.odb) gave the same database.
+F10's tree differs from F8's on the same placement: 3_place.odb was the
+same, 4_1_cts.odb was not. Commit c95a341, which moved clock_output into
+net_procs.tcl and so made the tree stage run again, was taken for the cause.
+Run F11 does not bear this out: built from scratch with the same inputs
+through detailed routing, at 8 threads, on a replaced machine, its ECO starts
+from F8's figures (clock balance from 291.5 to 387.5 ps at SS; the same
+hold passes and slew drivers as F9 on F8's database), not from F10's. So one
+of the two runs did not repeat the stages before the ECO; which stage and why
+was not traced, since F10's build folder was lost with its machine. This is
+listed as a weakness of the flow's repeatability.
 
 ECO lines of the run:
 

@@ -351,3 +351,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,232 (cells 11,650 + macros 14,582)
      - F10: make signoff from a clean clone at 7148b8a
+   * - F11
+     - 32cba84 to the detailed route, dbb0da7 from the ECO
+     - make signoff with the clock-pin slew step in the ECO, record on
+     - +11.9 (sign-off)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,233 (cells 11,651 + macros 14,582)
+     - F11: make signoff with the clock-pin slew step in the ECO

@@ -10,38 +10,38 @@ hardened once and placed sixteen times on the chip.
 
 ![Routed jdc block](runs/images/routed.png)
 
-The picture is the final database of run F8 (see runs/), 264 x 179 um: the
+The picture is the final database of run F11 (see runs/), 264 x 179 um: the
 eight ring SRAMs in facing pairs along the north edge, the two shift maps on
 the south edge west of centre, the line delay in the southeast.
 
 ## Status
 
-The block is **not signed off**. Run F8 (`make signoff THREADS=8 RECORD=1`
-from a clean clone of commit ad88af0, with the ECO and every later stage at
-commit 445f23b, which changed only the ECO's route script before the ECO ran;
-runs/f8_make_signoff.rst) gives `SIGNOFF FAIL` with 25 checks passing. Setup
-(+9.6 ps at SS), hold (+4.2 ps at FF), port skew (37.3 ps), routing (0
-markers) and the rest pass. The one miss of sign-off is slew at SS on 4 pins
-(up to 344.3 ps against 320), on the loads of a flop that the ECO's hold pass
-moved to RVT after its slew swaps had run; the fix is known and has not been
-run. Among the project scripts only the insertion delay at SS misses (387.7
-ps against 350). Slack and clocks fail in that run only because their
-pending rows no longer covered anything, and those rows are gone. The
-figures under Targets and results are F8's unless a row names another run.
+Sign-off gives **`SIGNOFF PASS`** on `jdc` in run F11: `make signoff THREADS=8
+RECORD=1` in a clean clone, built through detailed routing at commit 32cba84
+and from the ECO on at commit dbb0da7, which changed only the ECO
+(runs/f11_make_signoff.rst). All 29 applicable checks pass: setup (+11.9 ps
+at SS), hold (+4.2 ps at FF), clocks (clock-pin slew 56.6 ps at TT, port skew
+38.2 ps), slew, routing (0 markers), DRC, LVS, the comparison with the RTL,
+the lock and the rest. The figures under Targets and results are F11's unless
+a row names another run.
 
-What changed since run F7b, each judged first on F7's databases:
+One target of the specification stays open, under the three-attempt rule and
+in signoff/pending: the insertion delay of clk at SS, 387.7 ps against 350
+(321.0 ps at TT and 289.8 ps at FF pass). It is measured by the project's
+clock script, not by sign-off, so `make signoff` ends with a failed step
+(check-skew) although sign-off passes. Every other project script passes.
 
-- the ECO balances the routed clock tree by Vt before its data repair,
-  delaying early branches at SS and FF up to the latest sink without
-  touching a wire; on F7b's tree skew went from 103.5 to 61.5 ps at SS and
-  from 98.6 to 74.1 ps at FF (run C5)
-- the repair constraints keep the reset ports' input delays on the clock
-  edge, since their bound ignores clock latency; shifted, they had shown a
-  false -30.5 ps in the ECO (run E1)
-- the ECO route patches the wide trunk segments at full width, since the
-  router reads a kept wire at the layer's default width; F7b's 12 spacing
-  markers at the trunk are gone and the clock wires are unchanged (runs F7c,
-  F7d)
+Run F12 repeats `make signoff` from a clean clone of commit 95a1f47 without
+RECORD, so that sign-off compares its figures with runs/signoff.csv of run F11.
+
+What changed since run F8:
+
+- the ECO checks slew again after its hold passes, since a hold pass moved a
+  flop to RVT and drove four pins to 344.3 ps at SS (run F9)
+- the ECO loads the typical corner in a session of its own and gives a tree
+  buffer over 57 ps of clock-pin slew at TT the next drive; run F10 had four
+  clock pins of one leaf at 60.18 ps, over the 60 ps limit, which no ECO
+  session had looked at (runs F10, F11)
 
 **RTL freeze** was declared at commit da66ba9. Two RTL changes came after it,
 each with its reason:
@@ -91,13 +91,13 @@ Closed:
 - the RTL at LAGS 5 with all 11 macros, matching the model bit for bit over the
   eleven bench runs, and on the synthesized and final netlists (gate-level
   simulation)
-- sign-off on run F8: setup and hold in both modes at SS, TT and FF, clocks
-  (clock-pin slew 57.0 ps at TT, port skew 37.3 ps), routing, DRC, LVS,
-  parasitics, equivalence, the comparison with the RTL, crossings, structure,
-  power and static IR drop (1.12%, estimates), coverage (lines 100%, branches
-  99.5%), mutants (27 of 30, 17 of 20), the die-area goal, and the record
-  (runs/signoff.csv)
-- skew over every sink at SS, TT and FF (56.7, 54.2, 62.1 ps, run F8)
+- sign-off on run F11, `SIGNOFF PASS`: setup and hold in both modes at SS, TT
+  and FF, clocks (clock-pin slew 56.6 ps at TT, port skew 38.2 ps), slew,
+  routing, DRC, LVS, parasitics, equivalence, the comparison with the RTL,
+  crossings, structure, power and static IR drop (1.12%, estimates), coverage
+  (lines 100%, branches 99.5%), mutants (27 of 30, 17 of 20), the die-area
+  goal, and the record (runs/signoff.csv written)
+- skew over every sink at SS, TT and FF (55.0, 55.0, 63.0 ps, run F11)
 - scan: 16 chains (15 of 667 to 668 flops on clk, one of 76 on reg_clk),
   restitched by clock leaf after the tree and flushed end to end on the final
   netlist; the four-state reset simulation on the RTL and the synthesized
@@ -105,16 +105,22 @@ Closed:
 - the hand-off views, each read back
 - the starting utilization, 54.67% in the core within the die of RTL freeze
 
-Open (each in signoff/pending):
-- slew at SS on 4 pins, up to 344.3 ps against 320 (run F8). The ECO's hold
-  passes move cells to RVT after the slew swaps have run, and check setup
-  slack but not the slew that the cell drives. Holding those swaps to the
-  ECO's slew bound, or repeating the slew swap after them, is the fix; it has
-  not been run.
-- insertion delay 387.7 ps at SS against 350 (320.1 TT and 288.9 FF pass),
-  under the three-attempt rule after eight attempts, best 347.4 ps (run F5a).
-  The clock pin is in the southwest corner, the trunk takes about 130 ps to
-  the root, and the clock balance can only delay early branches.
+Open (the first in signoff/pending, the rest listed here):
+- insertion delay 387.7 ps at SS against 350 (321.0 TT and 289.8 FF pass, run
+  F11), under the three-attempt rule after eight attempts, best 347.4 ps (run
+  F5a). The clock pin is in the southwest corner, the trunk takes about 130 ps
+  to the root, and the clock balance can only delay early branches.
+- the clock-pin slew margin is small: the larger leaf driver took the worst
+  pin from 57.5 to 56.6 ps only, since the leaf's wire sets most of the slew.
+  A leaf split in the ECO, which would act on the wire, is not written.
+- repeatability: runs F10 and F11, from the same inputs at 8 threads on two
+  machines, started the ECO from different routed trees (worst clock-pin slew
+  60.0 against 57.5 ps before the ECO); the stage that differed was not
+  traced, since F10's build folder was lost
+- the repair constraints read the reset ports of a bound from one
+  `get_ports {...}` per line and would not split a list of several ports, and
+  their error branch for a bound with no port read has not been seen to fail
+  on a bad input
 - a TUSER on an intact line is taken as an error of that line, so a line that
   follows one that lost both its end and its TLAST is lost (specification,
   Framing of the live stream)
@@ -123,7 +129,8 @@ Open (each in signoff/pending):
   model, which follows the specification, not with the true shift.
 - three mutants and three control mutants survive, listed with their reasons in
   doc/verification.rst
-- DRC ran on sign-off's default sample of windows, not on the whole die
+- DRC ran on sign-off's default sample of 98 of the die's 486 windows, not on
+  the whole die
 
 ## Targets and results
 
@@ -134,29 +141,29 @@ path through an SRAM, and the power and IR figures, are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | 2,048 cycles a line | 2,048 | F8, 445f23b |
-| Latency | fixed, at most 40 cycles | 36, constant | F8, 445f23b |
+| Throughput | 2,048 cycles a line | 2,048 | F11, dbb0da7 |
+| Latency | fixed, at most 40 cycles | 36, constant | F11, dbb0da7 |
 | Seed loop | at most 13 cycles | 11 by the pipeline schedule; the RTL assertion (limit 13) held on every window of every run | F6, 86d8b00 |
-| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 100%, branches 99.5%; 27 of 30 and 17 of 20 mutants caught | F8, 445f23b |
-| Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells after synthesis at LAGS 5, 86,161 placed with taps, fill and buffers | F8, 445f23b |
-| Slew | 320 ps at every pin | 4 pins over at SS, up to 344.3 ps (open); TT and FF pass | F8, 445f23b |
+| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 100%, branches 99.5%; 27 of 30 and 17 of 20 mutants caught | F11, dbb0da7 |
+| Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells after synthesis at LAGS 5, 86,156 placed with taps, fill and buffers | F11, dbb0da7 |
+| Slew | 320 ps at every pin | pass at SS, TT and FF | F11, dbb0da7 |
 | Outline | 1.5:1, 54% starting utilization | core 261.792 x 174.960 um in the die of RTL freeze, 54.67% starting | F7, 30ca269 |
 | Die area | at most 47,322 um2 | 47,321.3 um2 | F6, 8a346b8 |
-| Setup, routed | 0 ps at SS, TT, FF, both modes | +9.6 ps func SS, +143.6 TT, +190.1 FF; shift +5.61 ns | F8, 445f23b |
-| Hold, routed | 0 ps at SS, TT, FF, both modes | +10.0 ps SS, +9.2 TT, +4.2 FF, both modes | F8, 445f23b |
-| Clock-pin slew | 60 ps at TT | 57.0 ps | F8, 445f23b |
-| Port register skew | 5% of the period | 37.3 ps | F8, 445f23b |
-| Skew | 80 ps over every sink | 56.7 ps SS, 54.2 TT, 62.1 FF | F8, 445f23b |
-| Insertion delay | 350 ps from the clk pin | 387.7 ps SS (open), 320.1 TT, 288.9 FF; best at SS 347.4 (F5a) | F8, 445f23b |
-| SLVT share | at most 28% of cells | 5.18% | F8, 445f23b |
-| Routing | no marker, no open | 0 and 0 | F8, 445f23b |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on sign-off's sample of windows) | F8, 445f23b |
-| Power | at the workload | 72.3 mW, of which 40.3 mW SRAM and 7.5 mW clock (estimate) | F8, 445f23b |
-| Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 1.12%, sign-off's figure (estimate) | F8, 445f23b |
-| Scan flush | every chain | 16 chains flush (longest 668 flops) | F8, 445f23b |
+| Setup, routed | 0 ps at SS, TT, FF, both modes | +11.9 ps func SS, +144.0 TT, +190.6 FF; shift +5.62 ns | F11, dbb0da7 |
+| Hold, routed | 0 ps at SS, TT, FF, both modes | +9.3 ps SS, +9.5 TT, +4.2 FF, both modes | F11, dbb0da7 |
+| Clock-pin slew | 60 ps at TT | 56.6 ps | F11, dbb0da7 |
+| Port register skew | 5% of the period | 38.2 ps | F11, dbb0da7 |
+| Skew | 80 ps over every sink | 55.0 ps SS, 55.0 TT, 63.0 FF | F11, dbb0da7 |
+| Insertion delay | 350 ps from the clk pin | 387.7 ps SS (open), 321.0 TT, 289.8 FF; best at SS 347.4 (F5a) | F11, dbb0da7 |
+| SLVT share | at most 28% of cells | 5.18% | F11, dbb0da7 |
+| Routing | no marker, no open | 0 and 0 | F11, dbb0da7 |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on sign-off's sample of windows) | F11, dbb0da7 |
+| Power | at the workload | 72.3 mW, of which 40.3 mW SRAM and 7.5 mW clock (estimate) | F11, dbb0da7 |
+| Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 1.12%, sign-off's figure (estimate) | F11, dbb0da7 |
+| Scan flush | every chain | 16 chains flush (longest 668 flops) | F11, dbb0da7 |
 
 The worst setup and hold path of each mode and corner is in
-runs/f8_worst_paths.rst. The power grid with its IR report of run F6 is in
+runs/f11_worst_paths.rst. The power grid with its IR report of run F6 is in
 runs/f6_ir.txt; the grid has not changed since.
 
 ## Hand-off views
