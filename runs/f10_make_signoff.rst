@@ -27,8 +27,10 @@ through detailed routing, at 8 threads, on a replaced machine, its ECO starts
 from F8's figures (clock balance from 291.5 to 387.5 ps at SS; the same
 hold passes and slew drivers as F9 on F8's database), not from F10's. So one
 of the two runs did not repeat the stages before the ECO; which stage and why
-was not traced, since F10's build folder was lost with its machine. This is
-listed as a weakness of the flow's repeatability.
+was not traced, since F10's build folder was lost with its machine. Runs
+F11 and F12 then showed that the tree stage does not repeat its database
+exactly (runs/f12_make_signoff.rst); F10 and F11 most likely parted in the
+same way. This is listed as a weakness of the flow's repeatability.
 
 ECO lines of the run:
 

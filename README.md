@@ -31,8 +31,10 @@ in signoff/pending: the insertion delay of clk at SS, 387.7 ps against 350
 clock script, not by sign-off, so `make signoff` ends with a failed step
 (check-skew) although sign-off passes. Every other project script passes.
 
-Run F12 repeats `make signoff` from a clean clone of commit 95a1f47 without
-RECORD, so that sign-off compares its figures with runs/signoff.csv of run F11.
+Run F12 repeats `make signoff` from a clean clone of commit 95a1f47, without
+RECORD, so that sign-off compares its figures with runs/signoff.csv of run F11;
+its tree database differs from F11's (see Open, repeatability), and its state
+when this record was written is in runs/f12_make_signoff.rst.
 
 What changed since run F8:
 
@@ -113,10 +115,18 @@ Open (the first in signoff/pending, the rest listed here):
 - the clock-pin slew margin is small: the larger leaf driver took the worst
   pin from 57.5 to 56.6 ps only, since the leaf's wire sets most of the slew.
   A leaf split in the ECO, which would act on the wire, is not written.
-- repeatability: runs F10 and F11, from the same inputs at 8 threads on two
-  machines, started the ECO from different routed trees (worst clock-pin slew
-  60.0 against 57.5 ps before the ECO); the stage that differed was not
-  traced, since F10's build folder was lost
+- repeatability: the tree stage does not repeat its database exactly. Runs
+  F11 and F12, from the same inputs at 8 threads on one machine, give the same
+  placement and tree stage logs, and tree databases with the same cells,
+  places and nets in a different order; the repair stage's detailed placement
+  then mirrors one more cell (33,659 against 33,658) and the runs part from
+  there. The cause is in 4_1_cts.tcl: two `lsort -unique` calls sort database
+  handles, whose text holds memory addresses, and the nets are pruned in that
+  order, so freed cells and nets are reused in a different order. Sorting by
+  net name gave the same tree database in two runs (a scratch test, one pair
+  of runs), with the same cells, places and nets as F11's. The fix is not in
+  the flow: it changes the tree stage, and no full run of it fitted in the time
+  left after F11. Runs F10 and F11 most likely parted the same way.
 - the repair constraints read the reset ports of a bound from one
   `get_ports {...}` per line and would not split a list of several ports, and
   their error branch for a bound with no port read has not been seen to fail
