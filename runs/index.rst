@@ -361,3 +361,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,233 (cells 11,651 + macros 14,582)
      - F11: make signoff with the clock-pin slew step in the ECO
+   * - F12
+     - 95a1f47, clean clone (flow of dbb0da7)
+     - make signoff from a clean clone, record compared
+     - +8.2 (sign-off)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,232 (cells 11,650 + macros 14,582)
+     - F12: make signoff from a clean clone, record compared

@@ -31,10 +31,14 @@ in signoff/pending: the insertion delay of clk at SS, 387.7 ps against 350
 clock script, not by sign-off, so `make signoff` ends with a failed step
 (check-skew) although sign-off passes. Every other project script passes.
 
-Run F12 repeats `make signoff` from a clean clone of commit 95a1f47, without
-RECORD, so that sign-off compares its figures with runs/signoff.csv of run F11;
-its tree database differs from F11's (see Open, repeatability), and its state
-when this record was written is in runs/f12_make_signoff.rst.
+Run F12, `make signoff THREADS=8` from a clean clone of commit 95a1f47 (the
+flow of dbb0da7; later commits change only records and documents), gives
+`SIGNOFF PASS` as well, with 30 checks passing: the record check finds its
+figures within 2% of F11's (runs/f12_make_signoff.rst). Its tree came out in
+the other of the two forms that the tree stage gives (see Open,
+repeatability): setup +8.2 ps at SS, hold +6.0 ps at FF, clock-pin slew 57.9
+ps at TT, skew 44.4 / 47.1 / 59.9 ps, insertion delay 388.2 ps at SS (open),
+321.2 TT and 290.4 FF, SLVT share 5.55%. It took 161 minutes on 8 threads.
 
 What changed since run F8:
 
@@ -126,7 +130,8 @@ Open (the first in signoff/pending, the rest listed here):
   net name gave the same tree database in two runs (a scratch test, one pair
   of runs), with the same cells, places and nets as F11's. The fix is not in
   the flow: it changes the tree stage, and no full run of it fitted in the time
-  left after F11. Runs F10 and F11 most likely parted the same way.
+  left after F11. F12's ECO starts from F10's figures line for line, so the
+  two forms are most likely F8, F9 and F11's tree and F10 and F12's.
 - the repair constraints read the reset ports of a bound from one
   `get_ports {...}` per line and would not split a list of several ports, and
   their error branch for a bound with no port read has not been seen to fail
@@ -241,6 +246,6 @@ checkout took 6.8 minutes on 8 threads (commit c95a341).
 views, runs the whole sign-off and then the project scripts (skew and insertion
 delay at three corners, scan flush on the final netlist, four-state reset, SLVT
 share, floorplan rules, read-back of the hand-off views), and fails at the end
-if any step failed; `RECORD=1` also writes runs/signoff.csv. Run F8 took 112
+if any step failed; `RECORD=1` also writes runs/signoff.csv. Run F12 took 161
 minutes on 8 threads. Stages: `make synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `gds`, `handoff`, `check-handoff`.
