@@ -117,7 +117,8 @@ Open (the first in signoff/pending, the rest listed here):
   F5a). The clock pin is in the southwest corner, the trunk takes about 130 ps
   to the root, and the clock balance can only delay early branches.
 - the clock-pin slew margin is small: the larger leaf driver took the worst
-  pin from 57.5 to 56.6 ps only, since the leaf's wire sets most of the slew.
+  pin from 57.5 to 56.6 ps in F11 and from 60.0 to 57.9 ps in F12, since the
+  leaf's wire sets most of the slew.
   A leaf split in the ECO, which would act on the wire, is not written.
 - repeatability: the tree stage does not repeat its database exactly. Runs
   F11 and F12, from the same inputs at 8 threads on one machine, give the same
