@@ -35,7 +35,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place place-report ci-flow views check-floorplan vt-share image clean-flow FORCE
+.PHONY: test-flow-procs all synth floorplan place place-report ci-flow views check-floorplan vt-share image clean-flow FORCE
 FORCE:
 
 all: place
@@ -85,7 +85,7 @@ $(FLOW_DIR)/3_1_scan.odb: $(FLOW_DIR)/3_1_scan.hash
 	$(call run_openroad,flow/scripts/3_1_scan.tcl,3_1_scan)
 
 $(FLOW_DIR)/3_2_global_place.hash: FORCE $(FLOW_DIR)/3_1_scan.odb
-	$(call stage_hash,$(FLOW_DIR)/3_1_scan.odb $(SDC_FILES) $(LOAD) flow/scripts/3_2_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_procs.tcl,$(PLACE_SETTINGS))
+	$(call stage_hash,$(FLOW_DIR)/3_1_scan.odb $(SDC_FILES) $(LOAD) flow/scripts/3_2_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_procs.tcl flow/scripts/net_procs.tcl,$(PLACE_SETTINGS))
 
 $(FLOW_DIR)/3_2_global_place.odb: $(FLOW_DIR)/3_2_global_place.hash
 	$(call run_openroad,flow/scripts/3_2_global_place.tcl,3_2_global_place)
@@ -145,8 +145,12 @@ four-state: $(FLOW_DIR)/1_synth.v
 ci-function:
 	signoff run signoff/jdc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 
+# The SDC reading of the repair constraints, in tclsh
+test-flow-procs:
+	tclsh tests/repair_constraints.tcl
+
 # The test command of the project, which .ci/run calls
-ci: test-model ci-function
+ci: test-model test-flow-procs ci-function
 	THREADS=$(THREADS) bash scripts/ci_flow.sh
 	$(MAKE) four-state
 

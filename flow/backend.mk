@@ -185,7 +185,7 @@ $(HANDOFF_DIR)/$(DESIGN)_physical.v: $(FLOW_DIR)/6_final.odb flow/scripts/6_6_ne
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(FLOW_DIR)/6_final.odb flow/scripts/6_5_sdc.tcl
 	MODE=$* $(call run_openroad,flow/scripts/6_5_sdc.tcl,6_5_sdc_$*)
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN)_func.sdc flow/scripts/6_4_timing_model.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN)_func.sdc flow/scripts/6_4_timing_model.tcl $(LOAD)
 	CORNER=$* $(call run_openroad,flow/scripts/6_4_timing_model.tcl,6_4_timing_model_$*)
 
 # Each view read back once in a fresh session: LEF and netlists in OpenROAD,

@@ -1,5 +1,6 @@
 # Scan chain tracing from the scan ports, shared by the chain report, the
 # floorplan check and the flow
+source [file join [file dirname [info script]] .. flow scripts net_procs.tcl]
 
 # Buffers and delay cells pass a scan bit unchanged
 proc scan_is_buffer {inst} {
@@ -41,10 +42,7 @@ proc scan_clock_source {iterm} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
-    set driver NULL
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set driver $term }
-    }
+    set driver [driver_of $net]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     set input [$inst findITerm CLK]

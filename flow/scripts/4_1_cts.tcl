@@ -80,6 +80,14 @@ proc prune {net} {
   }
 }
 
+# Prunes each of the nets, once, in the order of their names
+proc prune_by_name {nets} {
+  foreach name [lsort -unique [lmap net $nets {$net getName}]] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} { prune $net }
+  }
+}
+
 # Flop and SRAM clock pins below a branch head, through buffers and gates
 proc sinks_below {inst} {
   set sinks {}
@@ -267,15 +275,11 @@ set copies 0
 set retapped 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set driver NULL
+  set driver [driver_of $net]
   set sinks {}
   set branches 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {![$iterm isInputSignal]} {
-      continue
-    } elseif {[is_buffer [$iterm getInst]] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  foreach iterm [loads_of $net] {
+    if {[is_buffer [$iterm getInst]] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       incr branches
     } else {
       lappend sinks $iterm
@@ -434,7 +438,10 @@ foreach gate $gates {
   $clock_pin disconnect
   $clock_pin connect $root_net
 }
-foreach net [lsort -unique $emptied] { prune $net }
+# Emptied nets are pruned in the order of their names: the text of a database
+# handle holds its address, so sorting handles gave a different order of freed
+# cells and nets from run to run, and a different database
+prune_by_name $emptied
 
 # A branch head that is a buffer driving a single buffer only adds a level,
 # such as the register tree's own root buffer: its load takes its place
@@ -547,7 +554,7 @@ dict for {head buffers} $late_leaves {
       $pin disconnect
       $pin connect $net
     }
-    foreach old [lsort -unique $emptied] { prune $old }
+    prune_by_name $emptied
     lappend heads [$feed findITerm A]
   }
 }

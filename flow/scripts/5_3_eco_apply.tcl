@@ -1,27 +1,22 @@
 # Timing ECO on the routed database, second half: the swaps that 5_3_eco.tcl
 # found, made on the routed database with the routing left as it is
 source flow/scripts/load.tcl
+source flow/scripts/net_procs.tcl
 read_db $flow_dir/5_2_detail_route.odb
 set block [ord::get_db_block]
 
-set swaps [open $flow_dir/5_3_eco_swaps.txt]
 set count 0
-foreach line [split [read $swaps] \n] {
-  if {$line eq ""} continue
-  lassign $line name old new
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "no cell $name" }
-  if {[[$inst getMaster] getName] ne $old} { error "$name is [[$inst getMaster] getName], not $old" }
+foreach cell [read_cell_list $block $flow_dir/5_3_eco_swaps.txt] {
+  lassign $cell inst new
   set from [$inst getMaster]
   set to [[ord::get_db] findMaster $new]
   if {$to eq "NULL"} { error "no master $new" }
   if {[$from getWidth] != [$to getWidth] || [$from getHeight] != [$to getHeight]} {
-    error "$name: $old and $new differ in footprint"
+    error "[$inst getName]: [$from getName] and $new differ in footprint"
   }
   $inst swapMaster $to
   incr count
 }
-close $swaps
 
 puts "ECO: $count cells swapped to another Vt"
 

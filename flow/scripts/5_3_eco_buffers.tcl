@@ -16,6 +16,7 @@
 # made ECO_PORT_HOLD_PS earlier.
 source flow/scripts/load.tcl
 source flow/scripts/repair_constraints.tcl
+source flow/scripts/net_procs.tcl
 read_db $flow_dir/5_3_eco.odb
 set block [ord::get_db_block]
 set_parasitics
@@ -52,18 +53,12 @@ global_route -start_incremental
 
 # Tree buffers over the clock-pin slew bound at TT take the next drive
 # (5_3_eco_clock_slew.tcl); they are legalized and routed again with the rest
-set handle [open $flow_dir/5_3_eco_clock_sizes.txt]
 set clock_sizes 0
-foreach line [split [read $handle] \n] {
-  if {$line eq ""} continue
-  lassign $line name old new
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "no cell $name" }
-  if {[[$inst getMaster] getName] ne $old} { error "$name is [[$inst getMaster] getName], not $old" }
-  replace_cell [get_cells $name] [lindex [get_lib_cells $new] 0]
+foreach cell [read_cell_list $block $flow_dir/5_3_eco_clock_sizes.txt] {
+  lassign $cell inst new
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $new] 0]
   incr clock_sizes
 }
-close $handle
 puts "ECO clock slew: $clock_sizes tree buffers sized up"
 
 # Setup that the Vt swaps left, then hold on the result

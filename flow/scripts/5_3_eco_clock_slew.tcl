@@ -7,18 +7,11 @@
 # of its family and Vt, and 5_3_eco_buffers.tcl sizes it, legalizes it and
 # routes its nets again. A driver with no larger size is listed and left.
 #
-# The session loads TT alone, so it does not source load.tcl. Inputs:
-# CLOCK_SLEW_DB and CLOCK_SLEW_SPEF, the database and its parasitics;
-# CLOCK_SLEW_LIST, the file for the sizes (empty: report only);
-# CLOCK_SLEW_REPORT, the report.
-set flow_dir $::env(FLOW_DIR)
-set_thread_count $::env(THREADS)
-suppress_message STA 1111
-suppress_message STA 1212
-define_corners tt
-foreach lib [concat $::env(TT_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner tt $lib
-}
+# The session loads TT alone. Inputs: CLOCK_SLEW_DB and CLOCK_SLEW_SPEF, the
+# database and its parasitics; CLOCK_SLEW_LIST, the file for the sizes (empty:
+# report only); CLOCK_SLEW_REPORT, the report.
+set load_corners tt
+source flow/scripts/load.tcl
 read_db $::env(CLOCK_SLEW_DB)
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -55,7 +48,8 @@ set report [open $::env(CLOCK_SLEW_REPORT) w]
 puts $report [format "clock-pin slew at TT: %d pins, worst %.1f ps at %s, bound %s ps" $pins $overall $overall_pin $bound]
 set sizes {}
 set left 0
-dict for {cell slew} $worst {
+foreach cell [lsort [dict keys $worst]] {
+  set slew [dict get $worst $cell]
   set inst [$block findInst $cell]
   if {$inst eq "NULL"} { error "no cell $cell" }
   set master [[$inst getMaster] getName]

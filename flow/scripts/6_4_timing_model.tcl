@@ -1,17 +1,11 @@
 # Liberty timing model of the final block at one corner (CORNER)
-set flow_dir $::env(FLOW_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(CORNER)
-set_thread_count $::env(THREADS)
-suppress_message STA 1111
-suppress_message STA 1212
 
 # One corner only: with several loaded, every view gets the slow corner's
 # clock-to-output
-define_corners [string tolower $corner]
-foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
+set load_corners [list [string tolower $corner]]
+source flow/scripts/load.tcl
 read_db $flow_dir/6_final.odb
 read_spef $flow_dir/6_final_$corner.spef
 

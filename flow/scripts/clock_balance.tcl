@@ -75,9 +75,13 @@ proc balance_span {pins} {
 proc clock_balance {root_net spread slew_limit} {
   sta::worst_slack_cmd max
   balance_tree $root_net
-  set all {}
-  dict for {inst pins} $sinks { lappend all {*}$pins }
-  set all [lsort -unique $all]
+  # Every sink once, in the order of the walk; timer handles are never sorted,
+  # since their text holds addresses
+  set unique [dict create]
+  dict for {inst pins} $sinks {
+    foreach pin $pins { dict set unique [get_full_name $pin] $pin }
+  }
+  set all [dict values $unique]
   lassign [balance_span $all] late_low late_latest early_low early_latest
   set late_floor [expr {$late_latest - $spread}]
   set early_floor [expr {$early_latest - $spread}]

@@ -8,13 +8,19 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1111
 suppress_message STA 1212
 
-# The standard cells come first, so the session works in their ps and fF
-define_corners ss ff
-foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner ff $lib
+# Corners: SS and FF, unless the sourcing script sets load_corners first (a
+# session that loads one corner, such as TT for the clock-pin slew, or one
+# corner's timing model). Each corner reads the views named by the setting
+# <CORNER>_LIBS, then the macros'. The standard cells come first, so the
+# session works in their ps and fF.
+if {![info exists ::load_corners]} { set ::load_corners {ss ff} }
+define_corners {*}$::load_corners
+foreach corner $::load_corners {
+  set libs_setting [string toupper $corner]_LIBS
+  if {![info exists ::env($libs_setting)]} { error "no $libs_setting for corner $corner" }
+  foreach lib [concat $::env($libs_setting) $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # Cells that no repair may add; scan flops may still be sized once they are in

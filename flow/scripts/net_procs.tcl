@@ -20,3 +20,25 @@ proc loads_of {net} {
 proc clock_output {inst} {
   return [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
 }
+
+# Reads a list of "name old new" lines, one cell each, as the ECO writes it,
+# and checks each cell against the database: it must exist and still have
+# the master that the list names as old. Returns {inst new} pairs; the caller
+# makes the swap that it needs.
+proc read_cell_list {block file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set cells {}
+  foreach line [split $text \n] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 3} { error "$file: not a 'name old new' line: $line" }
+    lassign $line name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "$file: no cell $name" }
+    set master [[$inst getMaster] getName]
+    if {$master ne $old} { error "$file: $name is $master, not $old" }
+    lappend cells [list $inst $new]
+  }
+  return $cells
+}

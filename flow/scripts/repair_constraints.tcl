@@ -39,18 +39,16 @@ proc read_repair_constraints {{port_hold_ps 0}} {
   # the mean arrival to each reset path (run F7's routed database after the
   # ECO with the clock balance: rst_n at -30.5 ps here, and the worst bounded
   # path at +177 ps in a sign-off session).
-  set unshifted {}
-  foreach {match port} [regexp -all -inline {set_max_delay -ignore_clock_latency\\?\s*-from \[get_ports \{([^\}]+)\}\]} $text] {
-    lappend unshifted $port
-  }
-  if {![llength $unshifted] && [string match *-ignore_clock_latency* $text]} {
+  set unshifted [latency_bound_ports $text]
+  if {![llength $unshifted]} {
     error "repair constraints: no port read from the -ignore_clock_latency bounds in $written"
   }
 
   set shifted 0
   foreach line [split $text \n] {
     if {![regexp {^set_(input|output)_delay\s+(-?[0-9.]+)\s+(.*)$} $line -> direction delay rest]} continue
-    if {[regexp {\[get_ports \{([^\}]+)\}\]} $rest -> port] && $port in $unshifted} continue
+    set rest [without_ports $rest $unshifted]
+    if {$rest eq ""} continue
     if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $rest -> clock]} {
       error "repair constraints: no clock in '$line'"
     }
@@ -74,6 +72,59 @@ proc read_repair_constraints {{port_hold_ps 0}} {
   # The test ports are left free, so the scan enable tree gets slew repair
   # and the shift paths get hold repair along with the functional ones
   unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# Commands of written SDC text, each with its continuation lines joined
+proc sdc_commands {text} {
+  return [split [regsub -all {\\\n\s*} $text " "] \n]
+}
+
+# Port names of one get_ports or of a list of them, in an SDC object argument
+proc sdc_port_names {argument} {
+  set names {}
+  foreach {match braced bare} [regexp -all -inline {\[get_ports\s+(?:\{([^\}]*)\}|([^\s\]\{]+))\]} $argument] {
+    lappend names {*}[expr {$braced ne "" ? $braced : $bare}]
+  }
+  return $names
+}
+
+# Ports of the -ignore_clock_latency bounds that start at ports (the resets),
+# in written SDC text. A list of several ports is split. A bound whose -from
+# names ports but gives no port name stops the repair, since its ports would
+# otherwise be shifted like the others.
+proc latency_bound_ports {text} {
+  set ports {}
+  foreach command [sdc_commands $text] {
+    if {![regexp {^\s*set_max_delay\s} $command] || ![regexp {\s-ignore_clock_latency(\s|$)} $command]} continue
+    set start [string first " -from " $command]
+    if {$start < 0} continue
+    set from [string range $command [expr {$start + 7}] end]
+    if {[regexp -indices {\s-(to|through|rise_to|fall_to)\s} $from range]} {
+      set from [string range $from 0 [lindex $range 0]]
+    }
+    if {![string match {*get_ports*} $from]} continue
+    set names [sdc_port_names $from]
+    if {![llength $names]} { error "repair constraints: no port read from the bound '$command'" }
+    lappend ports {*}$names
+  }
+  return $ports
+}
+
+# The rest of a set_input_delay or set_output_delay line without the given
+# ports: "" when the line names only those ports, the line as it is when it
+# names none, and its port list rewritten when it names some of them
+proc without_ports {rest ports} {
+  if {![regexp {\[get_ports\s+(?:\{([^\}]*)\}|([^\s\]\{]+))\]} $rest whole braced bare]} { return $rest }
+  if {[llength [sdc_port_names $rest]] != [llength [expr {$braced ne "" ? $braced : $bare}]]} {
+    error "repair constraints: more than one port list in '$rest'"
+  }
+  set kept {}
+  foreach name [expr {$braced ne "" ? $braced : $bare}] {
+    if {$name ni $ports} { lappend kept $name }
+  }
+  if {![llength $kept]} { return "" }
+  if {[llength $kept] == [llength [expr {$braced ne "" ? $braced : $bare}]]} { return $rest }
+  return [string map [list $whole "\[get_ports \{[join $kept]\}\]"] $rest]
 }
 
 # The real func SDC, port delays against the mean-arrival register

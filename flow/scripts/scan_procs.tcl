@@ -1,4 +1,5 @@
 # Chain wiring shared by the scan stitch and the restitch after the clock tree
+source flow/scripts/net_procs.tcl
 
 # A chain must not end on the first stage of a synchronizer, whose output the
 # scan port would then sample
@@ -30,10 +31,8 @@ proc stitch {chain flops head} {
   # The chain ends on the buffer that synthesis put in front of scan_out, so the
   # port keeps its own net and its buffer; only the net at the buffer's input changes
   set out_net [port_net [format {scan_out[%d]} $chain]]
-  set out_buffer {}
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} { set out_buffer [$iterm getInst] }
-  }
+  set out_driver [driver_of $out_net]
+  set out_buffer [expr {$out_driver eq "NULL" ? {} : [$out_driver getInst]}]
   if {$out_buffer eq {} || [$out_buffer findITerm A] eq "NULL"} {
     error "scan_out\[$chain\] is not driven by a buffer"
   }

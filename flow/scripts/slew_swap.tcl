@@ -7,19 +7,18 @@
 # the timer must be asked nothing after a swap through the database; with 0
 # each is made as it is found, and later nets are read with it in.
 # Returns the number of nets over the bound and the names of the drivers moved.
+source flow/scripts/net_procs.tcl
 proc slew_swap {block bound_ps deferred} {
   set slow_nets 0
   set swapped {}
   set moves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
-    set driver NULL
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} { set driver [$driver getInst] }
     set worst 0.0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        continue
-      }
+      if {[$iterm isOutputSignal]} continue
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq ""} continue
       set slew [get_property $pin slew_max]
