@@ -61,8 +61,15 @@ proc half_perimeter {net} {
   return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
 }
 
+# The root nets: clk_trunk_net_2 and any other net driven from the trunk net
+# that feeds its driver (a split root)
 set root_net [$block findNet clk_trunk_net_2]
 if {$root_net eq "NULL"} { error "no root net clk_trunk_net_2" }
+set root_nets {}
+foreach iterm [loads_of [[[[driver_of $root_net] getInst] findITerm A] getNet]] {
+  lappend root_nets [[$iterm getInst] findITerm Y]
+}
+set root_nets [lmap iterm $root_nets {$iterm getNet}]
 set report [open $::env(BRANCH_REPORT) w]
 proc say {line} { puts $line; puts $::report $line }
 say "clock branches of clk at $::env(CORNER), parasitics $::env(BRANCH_PARASITICS), $::env(BRANCH_DB)"
@@ -73,7 +80,10 @@ set latest_pin NULL
 set long_nets {}
 set all_sinks 0
 set rows {}
-foreach head [loads_of $root_net] {
+set heads {}
+foreach net $root_nets { lappend heads {*}[loads_of $net] }
+say "root nets: [lmap net $root_nets {$net getName}], [llength $heads] heads"
+foreach head $heads {
   set arrivals {}
   set head_latest -1e9
   set head_pin NULL
@@ -91,6 +101,8 @@ foreach head [loads_of $root_net] {
         lappend queue $child
         continue
       }
+      # the tree builder's dummy loads are no sinks
+      if {[regexp {^(CK)?INV} [[$child getMaster] getName]]} continue
       set value [arrival $iterm]
       lappend arrivals $value
       if {$value > $head_latest} { set head_latest $value; set head_pin $iterm }
