@@ -197,6 +197,17 @@ check-handoff: handoff
 export SKEW_LIMIT_PS      := 80
 export INSERTION_LIMIT_PS := 350
 SKEW_DB ?= $(FLOW_DIR)/6_final.odb
+# Figures of the integration notes from the final database and the hand-off's
+# timing models: outline, pins by edge, M9 straps, clock tree paths and pin
+# capacitance (doc/integration.rst takes its tables from these, with the
+# sign-off report and make check-skew)
+.PHONY: integration-figures
+integration-figures: $(FLOW_DIR)/6_final.odb $(foreach c,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(c).lib)
+	set -o pipefail; FIGURES_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/integration_figures.tcl | \
+	  sed -n '/^outline:/,$$p' > $(REPORT_DIR)/integration_figures.txt
+	$(PYTHON) scripts/integration_lib.py $(foreach c,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(c).lib) >> $(REPORT_DIR)/integration_figures.txt
+	cat $(REPORT_DIR)/integration_figures.txt
+
 check-skew:
 	status=0; \
 	for corner in $(CORNERS); do \

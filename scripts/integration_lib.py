@@ -51,6 +51,7 @@ def main(paths):
         print(f'model {path}')
         caps = {}
         unread = []
+        tree_paths = 0
         # pin groups at any depth (a bus's bits too), and buses without bit pins
         pins = list(groups(cell, 'pin')) + [(n, b) for n, b in groups(cell, 'bus') if not list(groups(b, 'pin'))]
         for name, pin in pins:
@@ -71,6 +72,9 @@ def main(paths):
                         if not rise:
                             raise SystemExit(f'{path}: {name} {kind} has no cell_rise')
                         print(f'  clock tree path {name} {kind}: {min(rise) * scale:.1f} to {max(rise) * scale:.1f} ps')
+                        tree_paths += 1
+        if not tree_paths:
+            raise SystemExit(f'{path}: no clock tree path on any pin')
         for (direction, group), found in sorted(caps.items()):
             print(f'  capacitance {direction:6s} {group:18s} {len(found):4d} pins  {min(found):.2f} to {max(found):.2f}')
         print(f'  inputs without an arc: {" ".join(unread) if unread else "none"}')
