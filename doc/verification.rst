@@ -400,6 +400,31 @@ A run that fails names the run, the output line and beat (with its pixels and
 window) or the register access, the field that differs, and the value the model
 expected.
 
+Flow script tests
+=================
+
+``make test-flow-procs``, part of ``make ci``, runs tests/repair_constraints.tcl
+in tclsh. It tests the SDC reading of the repair constraints
+(flow/scripts/repair_constraints.tcl) on two inputs in
+tests/cases/repair_constraints/, written by the project in the form that
+OpenROAD's write_sdc gives (continued lines, one port or a list of them):
+
+* the ports of the reset bounds (``set_max_delay -ignore_clock_latency`` from
+  ports), with a bound from a list of two ``get_ports`` and one from a single
+  ``get_ports`` of two names, both split; bounds from clocks, to ports or
+  without ``-ignore_clock_latency`` give no port,
+* a bound whose ``-from`` names ports but gives no name, which must stop the
+  repair with an error that names the bound,
+* the port delay lines with the reset ports taken out of a list, a line with
+  only a reset port dropped, and a line with two port lists refused.
+
+Each of these was seen to fail on a bad input: a copy of the procedures without
+the error for a bound that reads no port failed the two cases of that bound,
+and a copy that did not split a port list failed the reset bounds and the
+bound without a port, and stopped on the list case. The real func SDC, as
+write_sdc gives it from the floorplan's database, reads the two reset ports
+rst_n and reg_rst_n, and all 656 of its port delay lines are single lines.
+
 Mutants and their survivors
 ===========================
 
