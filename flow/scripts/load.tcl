@@ -13,15 +13,20 @@ suppress_message STA 1212
 # corner's timing model). Each corner reads the views named by the setting
 # <CORNER>_LIBS, then the macros'. The standard cells come first, so the
 # session works in their ps and fF.
-if {![info exists ::load_corners]} { set ::load_corners {ss ff} }
-define_corners {*}$::load_corners
-foreach corner $::load_corners {
-  set libs_setting [string toupper $corner]_LIBS
-  if {![info exists ::env($libs_setting)]} { error "no $libs_setting for corner $corner" }
-  foreach lib [concat $::env($libs_setting) $::env(MACRO_LIBS)] {
-    read_liberty -corner $corner $lib
+# The loading runs in a procedure, so that its loop variables do not overwrite
+# the sourcing script's own (a script's corner variable did, in run F13).
+proc load_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libs_setting [string toupper $corner]_LIBS
+    if {![info exists ::env($libs_setting)]} { error "no $libs_setting for corner $corner" }
+    foreach lib [concat $::env($libs_setting) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
+if {![info exists ::load_corners]} { set ::load_corners {ss ff} }
+load_corner_libraries $::load_corners
 
 # Cells that no repair may add; scan flops may still be sized once they are in
 proc apply_dont_use {{allowed {}}} {
