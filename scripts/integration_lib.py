@@ -16,7 +16,7 @@ import sys
 
 def groups(text, kind):
     """Yield (name, body) of each top-level group `kind (name) { ... }`."""
-    for match in re.finditer(r'\b%s\s*\(\s*"?([^")]+)"?\s*\)\s*\{' % kind, text):
+    for match in re.finditer(r'\b%s\s*\(\s*"?([^")]*)"?\s*\)\s*\{' % kind, text):
         depth = 1
         index = match.end()
         while depth and index < len(text):
