@@ -39,18 +39,31 @@ foreach bterm [$block getBTerms] {
   }
   set along [expr {$edge in {west east} ? $y : $x}]
   regsub {\[.*$} [$bterm getName] "" group
-  set key [list $edge $group $layer]
-  if {![dict exists $groups $key]} { dict set groups $key [list 0 $along $along] }
-  lassign [dict get $groups $key] pins low high
-  dict set groups $key [list [incr pins] [expr {min($low, $along)}] [expr {max($high, $along)}]]
+  set bit [expr {[regexp {\[([0-9]+)\]$} [$bterm getName] -> index] ? $index : ""}]
+  dict lappend groups [list $edge $group $layer] [list $along $bit]
   incr count
 }
 puts "signal pins: $count"
+# Each group in runs along its edge, a run ending where the next pin lies more
+# than 5 um further on; each run with its pins, bits and extent
 foreach key [lsort -index 0 [lsort -index 1 [dict keys $groups]]] {
   lassign $key edge group layer
-  lassign [dict get $groups $key] pins low high
-  puts [format "  pins %-6s %-18s %-3s %4d  %s = %s to %s" $edge $group $layer $pins \
-    [expr {$edge in {west east} ? "y" : "x"}] [um $low] [um $high]]
+  set runs {}
+  set current {}
+  foreach pin [lsort -integer -index 0 [dict get $groups $key]] {
+    if {[llength $current] && [lindex $pin 0] - [lindex $current end 0] > [expr {5 * $dbu}]} {
+      lappend runs $current
+      set current {}
+    }
+    lappend current $pin
+  }
+  lappend runs $current
+  foreach run $runs {
+    set bits [lsearch -all -inline -not -exact [lmap pin $run {lindex $pin 1}] ""]
+    set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\]" : ""}]
+    puts [format "  pins %-6s %-18s %-3s %4d  %s = %s to %s" $edge $group$range $layer [llength $run] \
+      [expr {$edge in {west east} ? "y" : "x"}] [um [lindex $run 0 0]] [um [lindex $run end 0]]]
+  }
 }
 
 # M9 straps of each supply net: count, width, centres in x, extent in y
