@@ -7,21 +7,21 @@ block ``jdc``. The block is a 263.952 x 179.280 um ASAP7 macro with its supply
 pins on M9, right under the chip's bumps, and its core clock entering at the
 southwest corner.
 
-The figures in the tables come from run F6, the closing ``make signoff``, whose
-checkout stood at commit 86d8b00 when it finished. It was cloned at commit
-8a346b8 and moved to 86d8b00 before sign-off, with rtl/jdc_peak_search.sv kept
-at its earlier text, and no move changed a file that an earlier stage had read
-(the record of run F6). Sign-off failed on hold alone, and the project's
-scripts found skew and insertion delay over their limits at SS, so the block
-is not signed off (Open items). Figures that rest on the typical-only SRAM
-views are marked as estimates.
+The figures in the tables come from run F14, the release run of release 1.1:
+``make signoff THREADS=8 RECORD=1`` from a clean clone of commit 95dfa0a
+(the record of run F14). Sign-off gives ``SIGNOFF PASS`` on ``jdc``: the block
+is signed off. One target of the specification that sign-off does not judge
+stays open, the insertion delay of clk at SS, which the project's clock
+script measures (Open items). Figures that rest on the typical-only SRAM views
+are marked as estimates. ``make integration-figures`` prints the physical and
+timing-model figures of these tables from the final database and the models.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes every view into ``build/flow/handoff/`` from the final
 database, and ``make check-handoff`` reads each one back once in a fresh
-session of OpenROAD, OpenSTA or KLayout. In run F6 all ten reads passed.
+session of OpenROAD, OpenSTA or KLayout. In run F14 all ten reads passed.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ that of RTL freeze (settings ``DIE_WIDTH`` and ``DIE_HEIGHT``), so it no longer
 changes with the netlist. The core sits 1.08 um inside it on the west and east
 sides and 2.16 um on the south and north sides.
 
-.. list-table:: Outline (the floorplan of commit 7a46b53 on)
+.. list-table:: Outline (final database of run F14, commit 95dfa0a)
    :header-rows: 1
 
    * - Item
@@ -88,7 +88,7 @@ Under each copy lie six bump columns and four bump rows. The bumps of the west
 column and of the south row are centred on the block's west and south edges,
 so half of each of their 16 um landing pads lies outside the outline.
 
-.. list-table:: Bumps over one copy (jdc.lef of run F6, and the [power] table of signoff/jdc.toml that sign-off fed them from)
+.. list-table:: Bumps over one copy (the M9 straps of run F14, and the [power] table of signoff/jdc.toml that sign-off fed them from)
    :header-rows: 1
 
    * - Net
@@ -121,7 +121,7 @@ straps at 96.8 and 103.2 um. The bumps are the only supply connection the block
 needs. The straps stop inside the outline, so the chip's own grid does not
 connect to them at the edge.
 
-.. list-table:: M9 supply straps (jdc.lef, run F6, commit 86d8b00)
+.. list-table:: M9 supply straps (final database, run F14, commit 95dfa0a)
    :header-rows: 1
    :widths: 10 44 10 12 24
 
@@ -154,7 +154,7 @@ the west and east edges, at a pitch of 0.096 um. The pin placer chose the bit
 order inside each group to shorten the block's own wiring, so the buses are not
 in bit order. The chip's router must take each bit's place from ``jdc.lef``.
 
-.. list-table:: Pins by edge (jdc.lef, run F6, commit 86d8b00)
+.. list-table:: Pins by edge (final database, run F14, commit 95dfa0a)
    :header-rows: 1
    :widths: 12 34 10 10 34
 
@@ -177,27 +177,27 @@ in bit order. The chip's router must take each bit's place from ``jdc.lef``.
      - ref_in_tdata[32:0]
      - 33
      - M5
-     - x = 42.540 to 45.612
+     - x = 41.676 to 44.748
    * - north
      - ref_in_tdata[65:33]
      - 33
      - M5
-     - x = 107.436 to 110.508
+     - x = 107.148 to 110.220
    * - north
      - ref_in_tdata[98:66]
      - 33
      - M5
-     - x = 153.516 to 156.588
+     - x = 153.804 to 156.876
    * - north
      - ref_in_tdata[127:99], ref_in_tready, ref_in_tvalid, ref_in_tlast
      - 32
      - M5
-     - x = 218.412 to 221.388
+     - x = 219.180 to 222.156
    * - south
      - clk, rst_n
      - 2
      - M5
-     - x = 7.980 (clk) and 8.076 (rst_n)
+     - x = 6.924 (clk) and 7.020 (rst_n)
    * - south
      - reg_*
      - 81
@@ -207,7 +207,7 @@ in bit order. The chip's router must take each bit's place from ``jdc.lef``.
      - scan_*, test_mode
      - 34
      - M5
-     - x = 184.236 to 187.404
+     - x = 184.716 to 187.884
 
 Each north group lies over one of the four channels between the ring SRAM
 pairs, or within 4 um of its sides.
@@ -222,13 +222,13 @@ chip routes nothing over the block and feeds it only through the bumps.
 Clock
 =====
 
-The core clock enters at the ``clk`` pin on the south edge, 7.98 um from the
+The core clock enters at the ``clk`` pin on the south edge, 6.92 um from the
 southwest corner, where the chip's clock spine must end. A trunk of strong
 buffers inside the block carries it to the centre of the ring and correlator.
 The register clock ``reg_clk`` enters among the register port's pins on the
 south edge.
 
-.. list-table:: Clock arrival at the sinks, from the clock pin (make check-skew, run F6, commit 86d8b00)
+.. list-table:: Clock arrival at the sinks, from the clock pin (make check-skew, run F14, commit 95dfa0a)
    :header-rows: 1
 
    * - Clock
@@ -238,38 +238,39 @@ south edge.
      - Skew (ps)
    * - clk
      - SS
-     - 280.5
-     - 367.1
-     - 86.6
+     - 340.9
+     - 386.0
+     - 45.2
    * - clk
      - TT
-     - 223.6
-     - 303.0
-     - 79.4
+     - 273.5
+     - 318.2
+     - 44.7
    * - clk
      - FF
-     - 194.4
-     - 271.6
-     - 77.2
+     - 229.5
+     - 287.2
+     - 57.7
    * - reg_clk
      - SS
-     - 63.7
-     - 65.2
-     - 1.5
+     - 67.5
+     - 70.7
+     - 3.2
    * - reg_clk
      - TT
-     - 47.6
-     - 49.1
-     - 1.4
+     - 49.9
+     - 53.1
+     - 3.1
    * - reg_clk
      - FF
-     - 39.4
-     - 41.0
-     - 1.5
+     - 41.1
+     - 44.4
+     - 3.3
 
 The sinks are the flip-flops and the SRAM clock pins. The specification's limits
-are 80 ps of skew and 350 ps of insertion delay. At SS the skew is 6.6 ps and
-the insertion delay 17.1 ps over them (Open items).
+are 80 ps of skew and 350 ps of insertion delay. The skew is within its limit at
+every corner; the insertion delay at SS is 36.0 ps over its limit (Open items).
+The clock gates' CLK pins, which the script lists apart, are no sinks.
 
 The block's port budgets count from the mean clock arrival at its own
 registers, not from the clock pin. The chip's registers that launch into the
@@ -278,7 +279,7 @@ later than the block's clock pin, or their paths lose that time. Sign-off
 reports the mean at each corner, and every register on a port path of ``clk``
 lies within 5% of the period (44.4 ps) of it.
 
-.. list-table:: Mean clock arrival at the registers, from the clock pin (sign-off clocks check, run F6, commit 86d8b00)
+.. list-table:: Mean clock arrival at the registers, from the clock pin (sign-off clocks check, run F14, commit 95dfa0a)
    :header-rows: 1
 
    * - Clock
@@ -286,17 +287,17 @@ lies within 5% of the period (44.4 ps) of it.
      - TT (ps)
      - FF (ps)
    * - clk, mean
-     - 285.0
-     - 229.1
-     - 201.1
+     - 342.6
+     - 268.0
+     - 228.3
    * - clk, port register furthest from the mean
-     - 314.1 (+29.1)
-     - 257.4 (+28.3)
-     - 231.5 (+30.4)
+     - 315.6 (-27.0)
+     - 290.1 (+22.1)
+     - 262.6 (+34.3)
    * - reg_clk, mean
-     - 59.1
-     - 44.4
-     - 37.0
+     - 63.6
+     - 47.4
+     - 39.5
 
 The spine must deliver the clock at the ``clk`` pin of every copy with the
 chip's own skew between copies, and with an edge no slower than a
@@ -310,7 +311,7 @@ The models are written by OpenSTA's ``write_timing_model`` from the final
 database with its extracted parasitics, one corner in a session of its own,
 since with several corners loaded the fast model gets the slow clock-to-output.
 
-.. list-table:: Timing models (run F6, commit 86d8b00)
+.. list-table:: Timing models (run F14, commit 95dfa0a)
    :header-rows: 1
 
    * - File
@@ -320,15 +321,15 @@ since with several corners loaded the fast model gets the slow clock-to-output.
    * - ``jdc_SS.lib``
      - SS, 0.63 V, 100 C
      - func
-     - 243.2 to 339.8
+     - 295.4 to 357.7
    * - ``jdc_TT.lib``
      - TT
      - func
-     - 196.6 to 282.4
+     - 240.6 to 296.8
    * - ``jdc_FF.lib``
      - FF, 0.77 V, 0 C
      - func
-     - 172.3 to 254.1
+     - 203.3 to 268.9
 
 Every input has a setup and a hold arc against its clock, every output a
 clock-to-output arc, and each arc is measured from the clock pin, so the
@@ -347,31 +348,33 @@ The models assume:
   16 ps on the data inputs at SS, run V1 on the database of run F3b),
 * the pin capacitances of the final netlist (below).
 
-.. list-table:: Pin capacitance in the models (run F6, commit 86d8b00)
+.. list-table:: Pin capacitance in the models (run F14, commit 95dfa0a)
    :header-rows: 1
 
    * - Pins
      - SS (fF)
      - FF (fF)
    * - pix_in_*
-     - 2.37 to 15.59
-     - 2.44 to 15.66
+     - 0.65 to 7.80
+     - 0.72 to 7.87
    * - other inputs that a register reads
-     - 0.80 to 3.73
-     - 0.88 to 4.22
+     - 0.82 to 3.41
+     - 0.89 to 3.83
    * - clk
-     - 2.60
-     - 3.09
+     - 2.61
+     - 3.10
    * - reg_clk
-     - 5.19
-     - 5.68
-   * - outputs (the block's own wire)
-     - 0.19 to 5.69
-     - 0.19 to 5.69
+     - 6.56
+     - 7.05
+   * - outputs (the block's own wire, and the gates on the output's net)
+     - 0.18 to 9.16
+     - 0.18 to 9.35
 
-The pixel inputs are the heaviest because hold repair placed the first buffer
-of each pix_in_tdata net up to 66 um inside the west edge, so the pin carries
-that wire.
+The pixel data inputs are the heaviest inputs (2.90 to 7.80 fF at SS) because
+hold repair placed the first buffer of each pix_in_tdata net up to 39 um from
+its pin inside the west edge, so the pin carries that wire. The heaviest
+output is ``ref_in_tready`` (9.16 fF at SS), whose net also drives cells inside the
+block. The inputs that no register reads show 0 fF.
 
 They leave out:
 
@@ -396,7 +399,7 @@ These are the budgets that the block was closed against. Each counts from the
 mean clock arrival at the block's registers (Clock), and the minimum delay of
 every port is 0.
 
-.. list-table:: Port budgets (the mode constraints of commit 86d8b00, signed off in run F6)
+.. list-table:: Port budgets (the mode constraints of commit 95dfa0a, as since commit 1708831; signed off in run F14)
    :header-rows: 1
 
    * - Ports
@@ -444,7 +447,7 @@ passes a buffer before it fans out.
 Power and IR drop
 =================
 
-.. list-table:: Power of one copy at the peak workload (sign-off power check, run F6, commit 86d8b00, estimates)
+.. list-table:: Power of one copy at the peak workload (sign-off power check, run F14, commit 95dfa0a, estimates)
    :header-rows: 1
 
    * - Part
@@ -452,19 +455,19 @@ Power and IR drop
    * - SRAMs, at their stated full-rate figures
      - 40.3
    * - clock network
-     - 8.1
+     - 7.7
    * - flip-flops
      - 9.8
    * - combinational logic
-     - 14.6
+     - 14.7
    * - total
-     - 72.8
+     - 72.5
    * - of which leakage, at TT
      - 0.2
    * - total at 1.25 times the peak workload
-     - 91.0
+     - 90.6
    * - sixteen copies at the peak workload
-     - 1,164
+     - 1,159
 
 The peak workload is the bench's sustained run on a dense memory-array image.
 
@@ -473,7 +476,7 @@ workload's power. Drop is linear in current on a fixed grid, so that is 2.4% at
 the workload's own power, where sign-off measures. The drops of the block and
 of the chip's bumps, package and grid add, so the 3% is shared between them.
 
-.. list-table:: Static IR drop of one copy and the chip's share (sign-off ir check, run F6, commit 86d8b00, estimates)
+.. list-table:: Static IR drop of one copy and the chip's share (sign-off ir check, run F14, commit 95dfa0a, estimates)
    :header-rows: 1
 
    * - Rail
@@ -482,27 +485,27 @@ of the chip's bumps, package and grid add, so the 3% is shared between them.
      - Block at 1.25 times peak (%)
      - Left for the chip at 1.25 times peak (%)
    * - VDD
-     - 6.72
-     - 0.96
-     - 1.20
-     - 1.80
+     - 7.85
+     - 1.12
+     - 1.40
+     - 1.60
    * - VSS
-     - 6.85
-     - 0.98
-     - 1.22
-     - 1.78
+     - 6.27
+     - 0.90
+     - 1.12
+     - 1.88
 
-The block's share is its own drop in run F6 at 1.25 times peak, 1.20% on VDD
-and 1.22% on VSS (8.4 and 8.6 mV of the 21 mV). The chip's bumps, package and
+The block's share is its own drop in run F14 at 1.25 times peak, 1.40% on VDD
+and 1.12% on VSS (9.8 and 7.8 mV of the 21 mV). The chip's bumps, package and
 any chip-level grid that these bumps share must keep within what is left,
-1.80% on VDD and 1.78% on VSS (12.6 and 12.4 mV). The block's sign-off limit is
+1.60% on VDD and 1.88% on VSS (11.2 and 13.2 mV). The block's sign-off limit is
 still the whole 2.4% at the workload, so a later change to the block must be
 held to its share by hand.
 
 The analysis feeds each bump as three points on every M9 strap of its own net
 under its landing pad and takes the bumps as ideal sources, so the drop above
 lies entirely inside the block. The worst point of both rails is at the clock
-root, near (127, 110) um.
+root, near (127.8, 106.0) um.
 
 Resets, register port and streams
 =================================
@@ -553,18 +556,18 @@ The block has full scan in 16 chains. Shift mode is entered by holding
 ASAP7's scan flip-flop has only an inverted output, so a chain with an odd
 number of flip-flops inverts.
 
-.. list-table:: Scan chains (final database, run F6, commit 86d8b00)
+.. list-table:: Scan chains (final database, run F14, commit 95dfa0a)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Length (flip-flops)
      - Inverting
-   * - 0 to 2
+   * - 0
      - clk
-     - 668 each
+     - 668
      - no
-   * - 3 to 14
+   * - 1 to 14
      - clk
      - 667 each
      - yes
@@ -581,32 +584,25 @@ The chains are stitched by place after global placement and stitched again by
 clock leaf once the clock tree stands (the specification, section Test). The
 order of the flip-flops in a chain is therefore known only from the final
 database, and the chip's test program must take it from ``jdc.v``, as the scan
-flush does. In run F6 the scan flush of the final netlist passed on all 16
+flush does. In run F14 the scan flush of the final netlist passed on all 16
 chains.
 
 Open items
 ==========
 
-The misses of run F6 stand in signoff/pending with their figures.
+One target of the specification stays open after run F14. Sign-off does not
+judge it; the project's clock script measures it (``make check-skew``), and it
+stands in signoff/pending with its figures.
 
-.. list-table:: Open items (run F6, commit 86d8b00)
+.. list-table:: Open items (run F14, commit 95dfa0a)
    :header-rows: 1
    :widths: 24 76
 
    * - Item
      - Figure
-   * - hold
-     - -35.6 ps at FF on 18 endpoints and -16.7 ps at TT on 2, in both modes,
-       on scan hops between flip-flops of the reference ring and on inputs of
-       the ring SRAMs of slot 3, whose views are typical only
-   * - skew
-     - 86.6 ps at SS against 80 (79.4 at TT, 77.2 at FF)
-   * - insertion delay
-     - 367.1 ps at SS against 350
-   * - starting utilization
-     - 55.07% in the core of RTL freeze against 54% within a point
-   * - four-state reset simulation
-     - failed to compile in run F6, which kept the peak search's whole-array
-       copy. Commit 86d8b00 writes it element by element, and the simulation
-       passes on that RTL and on run F6's synthesized netlist (the record of
-       run F6).
+   * - insertion delay of clk
+     - 386.0 ps at SS against 350 (318.2 ps at TT and 287.2 ps at FF
+       pass), set by the latest branches of the tree after routing. The chip
+       sees it in the timing models, whose arcs are measured from the clock
+       pin (Timing models). Nine attempts are recorded in runs/, the last a
+       change of the tree's structure (run T2).

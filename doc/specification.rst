@@ -1136,11 +1136,12 @@ open items (runs/f6_worst_paths.rst). Insertion delay moves by about 10 ps from
 one placement to the next, since the latest sinks sit behind gated trees whose
 gate at the root drives a long wire to the first buffer of its tree.
 
-In run F11, the run that sign-off passes, with the clock balance after
-routing, skew is 55.0 ps at SS, 55.0 ps at TT and 63.0 ps at FF, and insertion
-delay is 387.7, 321.0 and 289.8 ps. The worst clock-pin slew at TT is 56.6 ps,
-after the ECO gave the worst leaf a larger driver. The insertion delay at SS
-stays an open item (runs/f11_make_signoff.rst).
+In run F14, the release run of release 1.1, which sign-off passes, with the
+clock balance after routing, skew is 45.2 ps at SS, 44.7 ps at TT and 57.7 ps
+at FF, and insertion delay is 386.0, 318.2 and 287.2 ps. The worst clock-pin
+slew at TT is 57.5 ps, after the ECO gave the worst leaf a larger driver. The
+insertion delay at SS stays an open item (runs/f14_make_signoff.rst); run T2
+records the trials of the tree's structure against it.
 
 Implementation margins
 ----------------------

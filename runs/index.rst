@@ -371,3 +371,43 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,232 (cells 11,650 + macros 14,582)
      - F12: make signoff from a clean clone, record compared
+   * - T1
+     - 1ebd5ac
+     - tree stage twice from F13's placement, and F13's own
+     -
+     -
+     -
+     -
+     -
+     -
+     - T1: the tree stage repeats its database
+   * - T2
+     - 3d445ee and the branch tree-1.2, F13's placement
+     - tree stage, post-tree repair and global route of four trees
+     - -6.2 (post-tree repair, flow's constraints)
+     -
+     -
+     -
+     -
+     -
+     - T2: insertion delay of clk, the tree's structure
+   * - F13
+     - 1ebd5ac, clean clone
+     - make signoff, record on; stopped at the first timing model, completed by hand
+     - +12.6 (sign-off, completed by hand)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,226 (cells 11,644 + macros 14,582)
+     - F14: the release run of release 1.1 (F13 in it)
+   * - F14
+     - 95dfa0a, clean clone
+     - make signoff, record on: release run of release 1.1
+     - +12.6 (sign-off)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,226 (cells 11,644 + macros 14,582)
+     - F14: the release run of release 1.1

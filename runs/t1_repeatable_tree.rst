@@ -58,7 +58,28 @@ for line, leaving out only the lines of thread count, time and memory:
   root balance pass 3: slowest branch 354.4 ps, 0 delay buffers added
 
 The three tree databases are identical and the three logs are the same line
-for line. Only the tree stage was repeated here; that the stages after it
-repeat rests on run F12, which reproduced run F10's ECO figures line for line
-from a tree of the same form. Run F13's record gives which of the two earlier
-forms the tree now takes.
+for line. Run F14, from a clean clone of commit 95dfa0a (whose tree stage is
+that of 1ebd5ac; only load.tcl changed, inside a procedure), built the same
+3_place.odb and the same 4_1_cts.odb (md5 2f301eb614b6a4041574638f6f6f9e8b),
+a fourth tree stage with one result.
+
+The tree is neither of the two forms of runs F11 and F12. Its ECO starts
+from sinks at 292.1 to 385.6 ps at SS (F11 291.5 to 387.5, F12 294.9 to 388.2).
+
+After the tree
+==============
+
+The stages after the tree were compared between runs F13 and F14 (same
+commit content for them, 8 threads each):
+
+::
+
+  4_cts.odb             differ   F14 4_2 log: Mirrored 33658 instances, F13: 33657
+  5_1_global_route.odb  same     7efcc937b186b2b48dd9e264050fbab6
+
+From the same tree database, the post-tree repair stage's mirroring
+(optimize_mirroring) turned one cell more in F14 than in F13, and the two
+4_cts.odb differ; every other line of the two logs is the same. The global
+route stage, which legalizes the placement again, then wrote identical
+databases. So one step of the repair stage does not repeat itself, without
+effect on the runs so far; it is listed as open in the README.

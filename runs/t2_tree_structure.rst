@@ -76,6 +76,11 @@ Trees tried
      - 387.2
      - 364.1
      - -6.2
+   * - E4: E3 with a group of one left on its net, and groups of at most 80 um
+       (CTS_GROUP_SPAN_UM=80)
+     - 384.3
+     - 358.1
+     - -6.9
 
 E1's root drivers take 8 or 9 heads each: the root stage fell from 44.7 ps
 of cell and 13.4 ps of wire to 33.7 and 3.9 ps on global-route parasitics,
@@ -87,17 +92,23 @@ stage. E3 brought the ring pairs' latest sinks from 356.0 to 344.9 and 340.8
 ps, but on the scattered nets of the register tree it made groups of one
 (clkbuf_4_4__f: a 145.5 um net to six split buffers, one of them driving a
 single leaf), which add a level without shortening the wire; its latest sink
-moved to the register tree at 364.1 ps.
+moved to the register tree at 364.1 ps. E4 leaves such a load on its net and
+cuts groups of up to 80 um: on global-route parasitics every branch but the
+register tree then has its latest sink at or under 332.4 ps (ring pairs,
+datapath gate, peak search), and the register tree's latest is 358.1 ps,
+behind a split buffer that drives 75.8 um with 23.3 ps of wire.
 
 Result
 ======
 
-No tree came near the limit. The best, E1, gives 356.0 ps on global-route
-parasitics, where the release tree's 367.2 ps came out at 385.6 ps on run
-F13's extraction before the ECO's balance: by the same offset E1 would route
-to about 374 ps, still over 350. No full run was made of any of them, and the
-release flow keeps its tree; E1 and E3 are kept on the branch tree-1.2 (not
-merged), with the split root handled in the ECO's clock balance.
+No tree came near enough to the limit. The best, E1, gives 356.0 ps on
+global-route parasitics, where the release tree's 367.2 ps came out at 385.6
+ps on run F13's extraction before the ECO's balance: by the same offset E1
+would route to about 374 ps, still over 350. E4 shows where the rest lies: with
+its register tree at the level of its other branches (332.4 ps) it would route
+to about 350 ps by that offset, with no margin. No full run was made of any of
+them, and the release flow keeps its tree; E1, E3 and E4 are kept on the branch
+tree-1.2 (not merged), with the split root handled in the ECO's clock balance.
 
 What limits it, from these paths: about 73 ps of trunk to the root on
 global-route parasitics (101 ps on placement estimates) for the 224 um from the

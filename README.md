@@ -10,44 +10,45 @@ hardened once and placed sixteen times on the chip.
 
 ![Routed jdc block](runs/images/routed.png)
 
-The picture is the final database of run F11 (see runs/), 264 x 179 um: the
+The picture is the final database of run F14 (see runs/), 264 x 179 um: the
 eight ring SRAMs in facing pairs along the north edge, the two shift maps on
 the south edge west of centre, the line delay in the southeast.
 
 ## Status
 
-Sign-off gives **`SIGNOFF PASS`** on `jdc` in run F11: `make signoff THREADS=8
-RECORD=1` in a clean clone, built through detailed routing at commit 32cba84
-and from the ECO on at commit dbb0da7, which changed only the ECO
-(runs/f11_make_signoff.rst). All 29 applicable checks pass: setup (+11.9 ps
-at SS), hold (+4.2 ps at FF), clocks (clock-pin slew 56.6 ps at TT, port skew
-38.2 ps), slew, routing (0 markers), DRC, LVS, the comparison with the RTL,
-the lock and the rest. The figures under Targets and results are F11's unless
-a row names another run.
+**Release 1.1** is commit `95dfa0a`. Run F14, `make signoff THREADS=8
+RECORD=1` from a clean clone of that commit, gives **`SIGNOFF PASS`** on
+`jdc`: all 29 applicable checks pass (setup +12.6 ps at SS, hold +7.8 ps at
+FF, clocks with a clock-pin slew of 57.5 ps at TT and a port skew of 34.3 ps,
+slew, routing with 0 markers, DRC, LVS, the comparison with the RTL, the lock
+and the rest), in 143 minutes (runs/f14_make_signoff.rst). The run wrote
+runs/signoff.csv, so its record check had nothing to compare. The figures
+under Targets and results are F14's unless a row names another run.
 
-One target of the specification stays open, under the three-attempt rule and
-in signoff/pending: the insertion delay of clk at SS, 387.7 ps against 350
-(321.0 ps at TT and 289.8 ps at FF pass). It is measured by the project's
-clock script, not by sign-off, so `make signoff` ends with a failed step
-(check-skew) although sign-off passes. Every other project script passes.
+One target of the specification stays open, in signoff/pending: the insertion
+delay of clk at SS, 386.0 ps against 350 (318.2 ps at TT and 287.2 ps at FF
+pass). It is measured by the project's clock script, not by sign-off, so
+`make signoff` ends with one failed step (check-skew) although sign-off passes.
+Every other project script passes.
 
-Run F12, `make signoff THREADS=8` from a clean clone of commit 95a1f47 (the
-flow of dbb0da7; later commits change only records and documents), gives
-`SIGNOFF PASS` as well, with 30 checks passing: the record check finds its
-figures within 2% of F11's (runs/f12_make_signoff.rst). Its tree came out in
-the other of the two forms that the tree stage gives (see Open,
-repeatability): setup +8.2 ps at SS, hold +6.0 ps at FF, clock-pin slew 57.9
-ps at TT, skew 44.4 / 47.1 / 59.9 ps, insertion delay 388.2 ps at SS (open),
-321.2 TT and 290.4 FF, SLVT share 5.55%. It took 161 minutes on 8 threads.
+What changed for release 1.1 (since run F12):
 
-What changed since run F8:
-
-- the ECO checks slew again after its hold passes, since a hold pass moved a
-  flop to RVT and drove four pins to 344.3 ps at SS (run F9)
-- the ECO loads the typical corner in a session of its own and gives a tree
-  buffer over 57 ps of clock-pin slew at TT the next drive; run F10 had four
-  clock pins of one leaf at 60.18 ps, over the 60 ps limit, which no ECO
-  session had looked at (runs F10, F11)
+- the tree stage repeats its database: every loop of the tree, restitch,
+  balance and ECO scripts runs in an order taken from names or database order.
+  Two tree stages side by side at 8 threads from one placement, and those of
+  runs F13 and F14 from the same placement, gave one database (run T1). The tree is neither of the two forms of
+  runs F11 and F12: its ECO starts from sinks at 292.1 to 385.6 ps at SS
+  (F11 291.5 to 387.5, F12 294.9 to 388.2)
+- load.tcl takes a list of corners, and the typical-corner ECO session and the
+  timing models use it; it loads them inside a procedure, since its loop
+  variable overwrote the timing-model script's corner and stopped run F13 at
+  its first model
+- one reader of the ECO's "name old new" lists serves the Vt swaps and the
+  clock-pin sizes, and every script finds a net's driver with one procedure
+- the repair constraints split a reset bound's list of several ports, and stop
+  on a bound that reads no port; a tclsh test in `make ci` covers both and was
+  seen to fail on copies without them (doc/verification.rst, Flow script tests)
+- the integration notes take every table from run F14 (doc/integration.rst)
 
 **RTL freeze** was declared at commit da66ba9. Two RTL changes came after it,
 each with its reason:
@@ -97,46 +98,41 @@ Closed:
 - the RTL at LAGS 5 with all 11 macros, matching the model bit for bit over the
   eleven bench runs, and on the synthesized and final netlists (gate-level
   simulation)
-- sign-off on run F11, `SIGNOFF PASS`: setup and hold in both modes at SS, TT
-  and FF, clocks (clock-pin slew 56.6 ps at TT, port skew 38.2 ps), slew,
+- sign-off on run F14, `SIGNOFF PASS`: setup and hold in both modes at SS, TT
+  and FF, clocks (clock-pin slew 57.5 ps at TT, port skew 34.3 ps), slew,
   routing, DRC, LVS, parasitics, equivalence, the comparison with the RTL,
   crossings, structure, power and static IR drop (1.12%, estimates), coverage
   (lines 100%, branches 99.5%), mutants (27 of 30, 17 of 20), the die-area
   goal, and the record (runs/signoff.csv written)
-- skew over every sink at SS, TT and FF (55.0, 55.0, 63.0 ps, run F11)
+- skew over every sink at SS, TT and FF (45.2, 44.7, 57.7 ps, run F14)
 - scan: 16 chains (15 of 667 to 668 flops on clk, one of 76 on reg_clk),
   restitched by clock leaf after the tree and flushed end to end on the final
   netlist; the four-state reset simulation on the RTL and the synthesized
   netlist; the SLVT share; the floorplan rules
-- the hand-off views, each read back
+- the hand-off views, each read back, and the integration notes from run F14
 - the starting utilization, 54.67% in the core within the die of RTL freeze
+- repeatability of the tree stage (run T1), and the repair constraints' port
+  lists and their error branch, tested
 
 Open (the first in signoff/pending, the rest listed here):
-- insertion delay 387.7 ps at SS against 350 (321.0 TT and 289.8 FF pass, run
-  F11), under the three-attempt rule after eight attempts, best 347.4 ps (run
-  F5a). The clock pin is in the southwest corner, the trunk takes about 130 ps
-  to the root, and the clock balance can only delay early branches.
-- the clock-pin slew margin is small: the larger leaf driver took the worst
-  pin from 57.5 to 56.6 ps in F11 and from 60.0 to 57.9 ps in F12, since the
-  leaf's wire sets most of the slew.
-  A leaf split in the ECO, which would act on the wire, is not written.
-- repeatability: the tree stage does not repeat its database exactly. Runs
-  F11 and F12, from the same inputs at 8 threads on one machine, give the same
-  placement and tree stage logs, and tree databases with the same cells,
-  places and nets in a different order; the repair stage's detailed placement
-  then mirrors one more cell (33,659 against 33,658) and the runs part from
-  there. The cause is in 4_1_cts.tcl: two `lsort -unique` calls sort database
-  handles, whose text holds memory addresses, and the nets are pruned in that
-  order, so freed cells and nets are reused in a different order. Sorting by
-  net name gave the same tree database in two runs (a scratch test, one pair
-  of runs), with the same cells, places and nets as F11's. The fix is not in
-  the flow: it changes the tree stage, and no full run of it fitted in the time
-  left after F11. F12's ECO starts from F10's figures line for line, so the
-  two forms are most likely F8, F9 and F11's tree and F10 and F12's.
-- the repair constraints read the reset ports of a bound from one
-  `get_ports {...}` per line and would not split a list of several ports, and
-  their error branch for a bound with no port read has not been seen to fail
-  on a bad input
+- insertion delay 386.0 ps at SS against 350 (318.2 TT and 287.2 FF pass, run
+  F14), under the three-attempt rule after nine attempts, best 347.4 ps (run
+  F5a). The clock pin is in the southwest corner, the trunk and the root take
+  about 130 to 160 ps, and the clock balance can only delay early branches. The ninth
+  attempt changed the tree's structure (a split root, inner buffers at the
+  centre of their loads, an intermediate level on long nets) and brought the
+  latest sink from 367.2 to 356.0 ps at SS on global-route parasitics, not
+  near enough to the limit to make a full run of it (run T2).
+- the clock-pin slew margin is small: the ECO's larger leaf driver took the
+  worst pin from 60.0 to 57.5 ps in F14 (60 ps limit), since the leaf's wire
+  sets most of the slew. A leaf split by wire length, which would act on the
+  wire, is not written.
+- the post-tree repair does not repeat itself exactly: from one tree database
+  its mirroring turned 33,658 cells in F14 and 33,657 in F13, and the two
+  4_cts.odb differ; the global route databases after them are identical (run
+  T1), so the runs did not part
+- the tree trials of run T2 stand on the branch tree-1.2, not merged, since no
+  full run of them was made
 - a TUSER on an intact line is taken as an error of that line, so a line that
   follows one that lost both its end and its TLAST is lost (specification,
   Framing of the live stream)
@@ -157,29 +153,29 @@ path through an SRAM, and the power and IR figures, are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | 2,048 cycles a line | 2,048 | F11, dbb0da7 |
-| Latency | fixed, at most 40 cycles | 36, constant | F11, dbb0da7 |
+| Throughput | 2,048 cycles a line | 2,048 | F14, 95dfa0a |
+| Latency | fixed, at most 40 cycles | 36, constant | F14, 95dfa0a |
 | Seed loop | at most 13 cycles | 11 by the pipeline schedule; the RTL assertion (limit 13) held on every window of every run | F6, 86d8b00 |
-| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 100%, branches 99.5%; 27 of 30 and 17 of 20 mutants caught | F11, dbb0da7 |
-| Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells after synthesis at LAGS 5, 86,156 placed with taps, fill and buffers | F11, dbb0da7 |
-| Slew | 320 ps at every pin | pass at SS, TT and FF | F11, dbb0da7 |
+| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 100%, branches 99.5%; 27 of 30 and 17 of 20 mutants caught | F14, 95dfa0a |
+| Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells after synthesis at LAGS 5, 86,068 placed with taps, fill and buffers | F14, 95dfa0a |
+| Slew | 320 ps at every pin | pass at SS, TT and FF | F14, 95dfa0a |
 | Outline | 1.5:1, 54% starting utilization | core 261.792 x 174.960 um in the die of RTL freeze, 54.67% starting | F7, 30ca269 |
-| Die area | at most 47,322 um2 | 47,321.3 um2 | F6, 8a346b8 |
-| Setup, routed | 0 ps at SS, TT, FF, both modes | +11.9 ps func SS, +144.0 TT, +190.6 FF; shift +5.62 ns | F11, dbb0da7 |
-| Hold, routed | 0 ps at SS, TT, FF, both modes | +9.3 ps SS, +9.5 TT, +4.2 FF, both modes | F11, dbb0da7 |
-| Clock-pin slew | 60 ps at TT | 56.6 ps | F11, dbb0da7 |
-| Port register skew | 5% of the period | 38.2 ps | F11, dbb0da7 |
-| Skew | 80 ps over every sink | 55.0 ps SS, 55.0 TT, 63.0 FF | F11, dbb0da7 |
-| Insertion delay | 350 ps from the clk pin | 387.7 ps SS (open), 321.0 TT, 289.8 FF; best at SS 347.4 (F5a) | F11, dbb0da7 |
-| SLVT share | at most 28% of cells | 5.18% | F11, dbb0da7 |
-| Routing | no marker, no open | 0 and 0 | F11, dbb0da7 |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on sign-off's sample of windows) | F11, dbb0da7 |
-| Power | at the workload | 72.3 mW, of which 40.3 mW SRAM and 7.5 mW clock (estimate) | F11, dbb0da7 |
-| Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 1.12%, sign-off's figure (estimate) | F11, dbb0da7 |
-| Scan flush | every chain | 16 chains flush (longest 668 flops) | F11, dbb0da7 |
+| Die area | at most 47,322 um2 | 47,321.3 um2 | F14, 95dfa0a |
+| Setup, routed | 0 ps at SS, TT, FF, both modes | +12.6 ps func SS, +137.0 TT, +183.7 FF; shift +5.62 ns | F14, 95dfa0a |
+| Hold, routed | 0 ps at SS, TT, FF, both modes | +10.7 ps SS, +9.7 TT, +7.8 FF, both modes | F14, 95dfa0a |
+| Clock-pin slew | 60 ps at TT | 57.5 ps | F14, 95dfa0a |
+| Port register skew | 5% of the period | 34.3 ps | F14, 95dfa0a |
+| Skew | 80 ps over every sink | 45.2 ps SS, 44.7 TT, 57.7 FF | F14, 95dfa0a |
+| Insertion delay | 350 ps from the clk pin | 386.0 ps SS (open), 318.2 TT, 287.2 FF; best at SS 347.4 (F5a) | F14, 95dfa0a |
+| SLVT share | at most 28% of cells | 5.51% | F14, 95dfa0a |
+| Routing | no marker, no open | 0 and 0 | F14, 95dfa0a |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on sign-off's sample of windows) | F14, 95dfa0a |
+| Power | at the workload | 72.5 mW, of which 40.3 mW SRAM and 7.7 mW clock (estimate) | F14, 95dfa0a |
+| Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 1.12%, sign-off's figure (estimate) | F14, 95dfa0a |
+| Scan flush | every chain | 16 chains flush (longest 668 flops) | F14, 95dfa0a |
 
 The worst setup and hold path of each mode and corner is in
-runs/f11_worst_paths.rst. The power grid with its IR report of run F6 is in
+runs/f14_worst_paths.rst. The power grid with its IR report of run F6 is in
 runs/f6_ir.txt; the grid has not changed since.
 
 ## Hand-off views
@@ -198,15 +194,36 @@ doc/integration.rst.
 | parasitics at SS, TT and FF | jdc_SS.spef, jdc_TT.spef, jdc_FF.spef |
 | constraints of each mode | jdc_func.sdc, jdc_shift.sdc |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `v1.0` (the tag), with run F6 as its release run: `make
-signoff THREADS=8 RECORD=1` from a clean checkout, 104.5 minutes (runs/f6_make_signoff.rst).
-`signoff run signoff/jdc.toml --release` does not pass, because items are open:
-**the block is not signed off**. Closed and open are as listed under Status.
-The rows that the three-attempt rule leaves, with their best figures, are hold
+### Release 1.1
+
+Release 1.1 is commit `95dfa0a`. Its release run is F14: `make signoff
+THREADS=8 RECORD=1` from a clean clone of that commit, 143 minutes on 8 threads
+(runs/f14_make_signoff.rst), which gives `SIGNOFF PASS` on `jdc` and wrote
+runs/signoff.csv. Every project script passes except check-skew, for the
+insertion delay of clk at SS (386.0 ps against 350), the one row in
+signoff/pending. `signoff run signoff/jdc.toml --release`, under which nothing
+may be open, was not run while that row stands. Closed and open are as listed
+under Status; the hand-off and its integration notes (doc/integration.rst) are
+those of run F14. Later commits on main change only records, documents and
+project scripts that `make signoff` does not run.
+
+The first release run, F13 (`make signoff THREADS=8 RECORD=1` from a clean clone
+of commit 1ebd5ac), stopped at the first timing model, since load.tcl's loop
+variable overwrote the model script's corner. Commit 95dfa0a fixed that at its
+cause and F14 ran again from a clean clone.
+
+### Release 1.0
+
+Release 1.0 is commit `d2f33b1`, with run F6 as its release run: `make
+signoff THREADS=8 RECORD=1` from a clean checkout, 104.5 minutes
+(runs/f6_make_signoff.rst). **It was not signed off**: sign-off failed on hold
+(-35.6 ps at FF).
+The rows that the three-attempt rule left, with their best figures, were hold
 (-35.6 ps at FF, run F6), insertion delay (347.4 ps, run F5a; 367.1 ps in F6),
-skew at SS (86.6 ps, run F6) and the starting utilization (55.07%).
+skew at SS (86.6 ps, run F6) and the starting utilization (55.07%). The
+repository holds no tag for it; the commit is named by its hash.
 
 ## Layout of the repository
 
@@ -217,9 +234,9 @@ skew at SS (86.6 ps, run F6) and the starting utilization (55.07%).
 | sim/ | behavioural models of the three SRAM macros, with the LEF pins |
 | model/ | bit-exact Python reference model and its tests |
 | tb/ | self-checking testbench, four-state reset bench, scan flush bench |
-| tests/ | vector generator, the generated vectors (tests/cases/) and a planted fault (tests/faults/) |
+| tests/ | vector generator, the generated vectors and the flow script test's SDC inputs (tests/cases/), the flow script test, and a planted fault (tests/faults/) |
 | flow/ | constraints by mode, and the Yosys and OpenROAD scripts, one per stage |
-| scripts/ | project checks: Vt share, floorplan rules, clock skew, scan flush, four-state reset, worst paths, IR sources |
+| scripts/ | project checks and measurements: Vt share, floorplan rules, clock skew, clock branches, scan flush, four-state reset, worst paths, IR sources, integration figures |
 | signoff/ | sign-off configuration, the specification's limits, open items |
 | runs/ | table of runs, a record of each run that decided something, report excerpts |
 
@@ -235,18 +252,20 @@ in `$FLOW_HOME/platforms/asap7`, used where it lies. Sign-off is the installed
 
     make ci
 
-It runs the model's tests, `signoff run signoff/jdc.toml --only
+It runs the model's tests, the test of the repair constraints' SDC reading
+(tclsh), `signoff run signoff/jdc.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 own checks (no unconstrained endpoint, no constraint that matches nothing, legal
 macros, every supply pin connected, the floorplan and scan rules),
 `signoff run --early` on the globally placed database, and the four-state reset
 simulation on the RTL and the synthesized netlist. `.ci/run` calls it. A clean
-checkout took 6.8 minutes on 8 threads (commit c95a341).
+clone took 8.3 minutes on 8 threads (commit 8ff5bc6, with a release run
+sharing the machine).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off and then the project scripts (skew and insertion
 delay at three corners, scan flush on the final netlist, four-state reset, SLVT
 share, floorplan rules, read-back of the hand-off views), and fails at the end
-if any step failed; `RECORD=1` also writes runs/signoff.csv. Run F12 took 161
-minutes on 8 threads. Stages: `make synth`, `floorplan`, `place`, `cts`,
+if any step failed; `RECORD=1` also writes runs/signoff.csv. Run F14 took
+143 minutes on 8 threads. Stages: `make synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `gds`, `handoff`, `check-handoff`.
