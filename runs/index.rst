@@ -383,7 +383,7 @@ macro area. The last column names the record of each run that decided something.
      - T1: the tree stage repeats its database
    * - T2
      - 3d445ee and the branch tree-1.2, F13's placement
-     - tree stage, post-tree repair and global route of four trees
+     - tree stage, post-tree repair and global route of five trees; E4 routed to the final database (insertion 383.7 ps at SS)
      - -6.2 (post-tree repair, flow's constraints)
      -
      -

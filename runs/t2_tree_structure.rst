@@ -98,17 +98,43 @@ register tree then has its latest sink at or under 332.4 ps (ring pairs,
 datapath gate, peak search), and the register tree's latest is 358.1 ps,
 behind a split buffer that drives 75.8 um with 23.3 ps of wire.
 
+Routed trial of E4
+==================
+
+To see how far the global-route figure carries, the branch tree-1.2 at E4's
+settings (commit fdff666) was built from a clean clone with ``make final
+THREADS=6`` and measured by ``make check-skew``; sign-off was not run on it.
+Its placement is the release run's (same flow up to the tree).
+
+::
+
+  clock balance: 990 cells, 10321 sinks from 296.0 to 383.6 ps at SS, 179.2 to 240.7 ps at FF
+  ECO, after the swaps and the hold cells, on extracted parasitics: worst slack max 6.7, worst slack min -0.0
+  clock-pin slew at TT (final parasitics): worst 61.9 ps at u_shift_map.pairing[109]$_DFF_P_/CLK
+
+  clock_skew SS: clk all 338.6 to 383.7 ps, skew 45.1 ps; insertion delay 383.7 ps over 350: FAIL
+  clock_skew TT: clk all 263.5 to 312.9 ps, skew 49.3 ps: PASS
+  clock_skew FF: clk all 223.4 to 277.2 ps, skew 53.9 ps: PASS
+
+On extracted parasitics E4's latest sink is 383.6 ps before the ECO's balance,
+2.0 ps under the release tree's 385.6, where global routing had put it 9.1 ps
+under (358.1 against 367.2): the routed clock nets, not the tree's topology,
+take most of the latency that the global-route estimate leaves out (25.5 ps
+on E4, 18.4 on the release tree). The trial also broke the clock-pin slew
+limit at TT (61.9 ps on another leaf of the shift map's pairing tree) and left
+hold at 0.0 ps in the flow's own session, so it would not have signed off.
+
 Result
 ======
 
-No tree came near enough to the limit. The best, E1, gives 356.0 ps on
-global-route parasitics, where the release tree's 367.2 ps came out at 385.6
-ps on run F13's extraction before the ECO's balance: by the same offset E1
-would route to about 374 ps, still over 350. E4 shows where the rest lies: with
-its register tree at the level of its other branches (332.4 ps) it would route
-to about 350 ps by that offset, with no margin. No full run was made of any of
-them, and the release flow keeps its tree; E1, E3 and E4 are kept on the branch
-tree-1.2 (not merged), with the split root handled in the ECO's clock balance.
+No tree came near enough to the limit. The best on global-route parasitics,
+E1, gives 356.0 ps there, where the release tree's 367.2 ps came out at 385.6
+ps on run F13's extraction before the ECO's balance. E4, routed and extracted,
+gave 383.7 ps at SS after the ECO, 2.3 ps under the release run's 386.0: the
+structure changes that global routing credited with 9 to 11 ps were mostly
+lost in the routed clock nets. No sign-off run was made of any of them, and the
+release flow keeps its tree; E1, E3 and E4 are kept on the branch tree-1.2
+(not merged), with the split root handled in the ECO's clock balance.
 
 What limits it, from these paths: about 73 ps of trunk to the root on
 global-route parasitics (101 ps on placement estimates) for the 224 um from the
@@ -119,4 +145,7 @@ with 10 to 16 loads; and the spread inside each branch, which the root balance
 by means cannot take out. A tree that meets 350 ps needs the gates' trees
 rooted where their first buffer now stands (the root driving that wire, not
 the gate), a balance inside each branch on the latest sinks rather than the
-means, and the intermediate level cut by load count as well as by span.
+means, and the intermediate level cut by load count as well as by span; and,
+first of all, clock nets routed as the tree was built: the 18 to 26 ps that
+extraction adds to the global-route figure is where the next attempt should
+start (which layers, rule and detours the routed clock nets took).

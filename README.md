@@ -121,8 +121,10 @@ Open (the first in signoff/pending, the rest listed here):
   about 130 to 160 ps, and the clock balance can only delay early branches. The ninth
   attempt changed the tree's structure (a split root, inner buffers at the
   centre of their loads, an intermediate level on long nets) and brought the
-  latest sink from 367.2 to 356.0 ps at SS on global-route parasitics, not
-  near enough to the limit to make a full run of it (run T2).
+  latest sink from 367.2 to 356.0 ps at SS on global-route parasitics; routed
+  and extracted, trial E4 gave 383.7 ps, so the routed clock nets, not the
+  tree's topology, hold most of the gap (run T2). No sign-off run was made of
+  the trials.
 - the clock-pin slew margin is small: the ECO's larger leaf driver took the
   worst pin from 60.0 to 57.5 ps in F14 (60 ps limit), since the leaf's wire
   sets most of the slew. A leaf split by wire length, which would act on the
@@ -259,7 +261,7 @@ own checks (no unconstrained endpoint, no constraint that matches nothing, legal
 macros, every supply pin connected, the floorplan and scan rules),
 `signoff run --early` on the globally placed database, and the four-state reset
 simulation on the RTL and the synthesized netlist. `.ci/run` calls it. A clean
-clone took 8.3 minutes on 8 threads (commit 8ff5bc6, with a release run
+clone took 9.2 minutes on 8 threads (commit 3f60ca3, with a tree trial
 sharing the machine).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off
