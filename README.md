@@ -36,15 +36,16 @@ What changed for release 1.1 (since run F12):
 - the tree stage repeats its database: every loop of the tree, restitch,
   balance and ECO scripts runs in an order taken from names or database order.
   Two tree stages side by side at 8 threads from one placement, and those of
-  runs F13 and F14 from the same placement, gave one database (run T1). The tree is neither of the two forms of
-  runs F11 and F12: its ECO starts from sinks at 292.1 to 385.6 ps at SS
-  (F11 291.5 to 387.5, F12 294.9 to 388.2)
+  runs F13 and F14 from the same placement, gave one database (run T1). The
+  tree is neither of the two forms of runs F11 and F12: its ECO starts from
+  sinks at 292.1 to 385.6 ps at SS (F11 291.5 to 387.5, F12 294.9 to 388.2)
 - load.tcl takes a list of corners, and the typical-corner ECO session and the
   timing models use it; it loads them inside a procedure, since its loop
   variable overwrote the timing-model script's corner and stopped run F13 at
   its first model
 - one reader of the ECO's "name old new" lists serves the Vt swaps and the
-  clock-pin sizes, and every script finds a net's driver with one procedure
+  clock-pin sizes, and the flow's scripts and the scan tracer find a net's
+  driver with one procedure (driver_of)
 - the repair constraints split a reset bound's list of several ports, and stop
   on a bound that reads no port; a tclsh test in `make ci` covers both and was
   seen to fail on copies without them (doc/verification.rst, Flow script tests)
@@ -102,8 +103,8 @@ Closed:
   and FF, clocks (clock-pin slew 57.5 ps at TT, port skew 34.3 ps), slew,
   routing, DRC, LVS, parasitics, equivalence, the comparison with the RTL,
   crossings, structure, power and static IR drop (1.12%, estimates), coverage
-  (lines 100%, branches 99.5%), mutants (27 of 30, 17 of 20), the die-area
-  goal, and the record (runs/signoff.csv written)
+  (lines 100%, branches 99.5%), mutants (27 of 30, 17 of 20) and the die-area
+  goal; runs/signoff.csv written for the record check of later runs
 - skew over every sink at SS, TT and FF (45.2, 44.7, 57.7 ps, run F14)
 - scan: 16 chains (15 of 667 to 668 flops on clk, one of 76 on reg_clk),
   restitched by clock leaf after the tree and flushed end to end on the final
@@ -118,8 +119,8 @@ Open (the first in signoff/pending, the rest listed here):
 - insertion delay 386.0 ps at SS against 350 (318.2 TT and 287.2 FF pass, run
   F14), under the three-attempt rule after nine attempts, best 347.4 ps (run
   F5a). The clock pin is in the southwest corner, the trunk and the root take
-  about 130 to 160 ps, and the clock balance can only delay early branches. The ninth
-  attempt changed the tree's structure (a split root, inner buffers at the
+  about 130 to 160 ps, and the clock balance can only delay early branches.
+  The ninth attempt changed the tree's structure (a split root, inner buffers at the
   centre of their loads, an intermediate level on long nets) and brought the
   latest sink from 367.2 to 356.0 ps at SS on global-route parasitics; routed
   and extracted, trial E4 gave 383.7 ps, so the routed clock nets, not the
@@ -134,7 +135,7 @@ Open (the first in signoff/pending, the rest listed here):
   4_cts.odb differ; the global route databases after them are identical (run
   T1), so the runs did not part
 - the tree trials of run T2 stand on the branch tree-1.2, not merged, since no
-  full run of them was made
+  sign-off run of them was made
 - a TUSER on an intact line is taken as an error of that line, so a line that
   follows one that lost both its end and its TLAST is lost (specification,
   Framing of the live stream)
