@@ -76,6 +76,49 @@ on VSS (estimates, typical-only SRAM views), 86,068 placed cells, 629,884 um of
 wire and 0 router markers. The worst path of each mode and corner is in
 runs/f14_worst_paths.rst.
 
+The tree's form
+===============
+
+The tree of the release flow takes neither of the two forms that runs F11
+and F12 took from the same placement; its pruning order is now that of the
+net names, which neither address order had matched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F11
+     - F12
+     - F14
+   * - ECO's clock balance, sinks at SS before it (ps)
+     - 291.5 to 387.5
+     - 294.9 to 388.2
+     - 292.1 to 385.6
+   * - setup, func SS (ps)
+     - +11.9
+     - +8.2
+     - +12.6
+   * - hold, FF (ps)
+     - +4.2
+     - +6.0
+     - +7.8
+   * - clock-pin slew at TT before and after the ECO's sizing (ps)
+     - 57.5, 56.6
+     - 60.0, 57.9
+     - 60.0, 57.5
+   * - skew SS / TT / FF (ps)
+     - 55.0 / 55.0 / 63.0
+     - 44.4 / 47.1 / 59.9
+     - 45.2 / 44.7 / 57.7
+   * - insertion delay SS / TT / FF (ps)
+     - 387.7 / 321.0 / 289.8
+     - 388.2 / 321.2 / 290.4
+     - 386.0 / 318.2 / 287.2
+   * - SLVT share
+     - 5.18%
+     - 5.55%
+     - 5.51%
+
 Repeatability against F13 (same content up to the final database): identical
 3_place.odb, 4_1_cts.odb and 5_1_global_route.odb; the post-tree repair
 mirrored one cell more in F14 (run T1). The later stages were compared as well: 5_2_detail_route.odb,
