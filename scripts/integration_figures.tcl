@@ -60,7 +60,13 @@ foreach key [lsort -index 0 [lsort -index 1 [dict keys $groups]]] {
   lappend runs $current
   foreach run $runs {
     set bits [lsearch -all -inline -not -exact [lmap pin $run {lindex $pin 1}] ""]
-    set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\]" : ""}]
+    set range ""
+    if {[llength $bits]} {
+      set high [tcl::mathfunc::max {*}$bits]
+      set low [tcl::mathfunc::min {*}$bits]
+      # a range only where the run holds every bit between its ends
+      set range [expr {[llength [lsort -unique $bits]] == $high - $low + 1 ? "\[$high:$low\]" : " (bits $low to $high, not all)"}]
+    }
     puts [format "  pins %-6s %-18s %-3s %4d  %s = %s to %s" $edge $group$range $layer [llength $run] \
       [expr {$edge in {west east} ? "y" : "x"}] [um [lindex $run 0 0]] [um [lindex $run end 0]]]
   }

@@ -15,7 +15,7 @@ import sys
 
 
 def groups(text, kind):
-    """Yield (name, body) of each top-level group `kind (name) { ... }`."""
+    """Yield (name, body) of each group `kind (name) { ... }` in text, at any depth."""
     for match in re.finditer(r'\b%s\s*\(\s*"?([^")]*)"?\s*\)\s*\{' % kind, text):
         depth = 1
         index = match.end()
