@@ -414,8 +414,8 @@ close $report
 # gate branches with buffers of its own, which set the insertion delay to the
 # slowest branch and left the gates' CLK pins at depths 4 to 10. Those
 # buffers go, every gate hangs straight on the trunk's last net, and each
-# branch from that net gets a chain of delay buffers up to the mean sink
-# arrival of the slowest one.
+# branch from that net gets a chain of delay buffers (the branch balance
+# below).
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} continue
@@ -561,20 +561,46 @@ dict for {head buffers} $late_leaves {
 puts [format "root balance: median leaf %.1f ps, %d late leaf groups moved to copies of their heads" $median $copies]
 detailed_placement
 
-set delay_master [$db findMaster $::env(CTS_DELAY_BUFFER)]
-set delays 0
-for {set pass 1} {$pass <= 3} {incr pass} {
+# Branch balance on the latest sinks. Each branch from the root net gets a
+# chain of delay buffers that brings its latest sink to CTS_BALANCE_BAND_PS
+# under the latest sink of the slowest branch, as the placement estimates
+# give them; a branch within the band gets none. The target is taken once,
+# before any chain. Estimates put a branch's latest sink between 31 ps early
+# and 49 ps late against extraction, beside the trunk's common 20 ps (run
+# F14), and a chain cannot be taken back after routing: chains sized to the
+# slowest estimate set run F14's insertion delay (386.0 ps at SS, where the
+# slowest branch without a chain reached 344.9 ps). Balancing on means, as
+# before, also put a branch with a wide spread (the ring pairs', 55 ps) a
+# spread's worth over the target. The skew that the band leaves is taken by
+# the clock balance of the ECO on extracted parasitics, which slows early
+# branches. The chains are of a small buffer, so that the root net, which
+# carries every chain's first buffer, sees 0.53 fF a chain in place of 2.34.
+proc branch_latest {heads} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set means {}
+  set latest {}
   foreach head $heads {
     set arrivals [lmap sink [sinks_below [$head getInst]] {arrival $sink}]
-    dict set means $head [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    dict set latest $head [tcl::mathfunc::max {*}$arrivals]
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  return $latest
+}
+set delay_master [$db findMaster $::env(CTS_DELAY_BUFFER)]
+if {$delay_master eq "NULL"} { error "no cell $::env(CTS_DELAY_BUFFER)" }
+set delays 0
+set chained {}
+set latest [branch_latest $heads]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  # The target follows the slowest branch without a chain, since each chain's
+  # small first buffer takes load off the root net and speeds every branch
+  set free {}
+  foreach head $heads {
+    if {$head ni $chained} { lappend free [dict get $latest $head] }
+  }
+  set target [expr {[tcl::mathfunc::max {*}$free] - $::env(CTS_BALANCE_BAND_PS)}]
   set added 0
   foreach head $heads {
-    set count [expr {int(floor(($target - [dict get $means $head]) / $::env(CTS_DELAY_PS)))}]
+    set count [expr {int(floor(($target - [dict get $latest $head]) / $::env(CTS_DELAY_PS)))}]
     if {$count < 1} continue
     lassign [[$head getInst] getLocation] x y
     set net [$head getNet]
@@ -591,8 +617,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     $head disconnect
     $head connect $net
+    if {$head ni $chained} { lappend chained $head }
   }
-  puts [format "root balance pass %d: slowest branch %.1f ps, %d delay buffers added" $pass $target $added]
+  set latest [branch_latest $heads]
+  set values [dict values $latest]
+  puts [format "root balance pass %d: target %.1f ps, %d delay buffers added, latest sinks of the branches %.1f to %.1f ps" \
+    $pass $target $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   if {$added == 0} break
 }
 
