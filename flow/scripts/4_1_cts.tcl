@@ -459,6 +459,86 @@ foreach iterm [loads_of $root_net] {
   odb::dbNet_destroy $output
   incr bypassed
 }
+# Long inner nets are cut by copies of their driver. A tree buffer below the
+# root that drives only tree buffers, over more than CTS_NET_SPAN_UM of half
+# perimeter, has its loads cut in two along the longer side of their box,
+# again and again, until each group spans at most CTS_GROUP_SPAN_UM. The
+# driver serves the first group and a copy of it each other group, each at
+# the centre of its group's box and all on the driver's input net, so no
+# level is added. On run N1's extraction (run T3) such nets set the latest sinks: a
+# register-tree net of 161.5 um to 10 leaf buffers took 51.1 ps of wire at
+# SS, and the ring pairs' and peak search's level-1 nets of 153 to 155 um
+# took 29 to 47 ps. At 20.5 ohm/um and 0.158 fF/um a bare wire of L um takes
+# about 1.6e-3 L^2 ps, so halving the reach takes most of that off, while the
+# input net gains a load or two. An intermediate level in place of the copies
+# (run T2) added a buffer's delay and did not carry to extraction.
+proc split_groups {members limit} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $limit || [llength $members] < 2} { return [list $members] }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lsort -index 0 $members]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+proc box_center {members} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || $net eq $root_net} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+  if {[string match clk_trunk* [[$driver getInst] getName]]} continue
+  set members {}
+  foreach iterm [loads_of $net] {
+    if {![is_buffer [$iterm getInst]]} { set members {}; break }
+    lassign [center [[$iterm getInst] getBBox]] x y
+    lappend members [list [[$iterm getInst] getName] $x $y]
+  }
+  if {[llength $members] < 2} continue
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= [um $::env(CTS_NET_SPAN_UM)]} continue
+  lappend candidates [list [$net getName] $members]
+}
+set cut_nets 0
+set driver_copies 0
+foreach candidate [lsort -index 0 $candidates] {
+  lassign $candidate net_name members
+  set net [$block findNet $net_name]
+  set source [[driver_of $net] getInst]
+  set input_net [[$source findITerm A] getNet]
+  set groups [split_groups $members [um $::env(CTS_GROUP_SPAN_UM)]]
+  if {[llength $groups] < 2} continue
+  place_at $source [box_center [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$source getName]_copy_[incr index]"
+    set copy [odb::dbInst_create $block [$source getMaster] $name]
+    place_at $copy [box_center $group]
+    [$copy findITerm A] connect $input_net
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach member $group {
+      set input [[$block findInst [lindex $member 0]] findITerm A]
+      $input disconnect
+      $input connect $copy_net
+    }
+    incr driver_copies
+  }
+  incr cut_nets
+}
+puts "tree: $cut_nets inner nets over $::env(CTS_NET_SPAN_UM) um cut by $driver_copies driver copies"
+
 set heads [loads_of $root_net]
 puts "root balance: $bypassed single-load head buffers bypassed"
 puts "root balance: $removed delay buffers removed, [llength $heads] branches on [$root_net getName]"
@@ -563,18 +643,18 @@ detailed_placement
 
 # Branch balance on the latest sinks. Each branch from the root net gets a
 # chain of delay buffers that brings its latest sink to CTS_BALANCE_BAND_PS
-# under the latest sink of the slowest branch, as the placement estimates
-# give them; a branch within the band gets none. The target is taken once,
-# before any chain. Estimates put a branch's latest sink between 31 ps early
-# and 49 ps late against extraction, beside the trunk's common 20 ps (run
-# F14), and a chain cannot be taken back after routing: chains sized to the
-# slowest estimate set run F14's insertion delay (386.0 ps at SS, where the
-# slowest branch without a chain reached 344.9 ps). Balancing on means, as
-# before, also put a branch with a wide spread (the ring pairs', 55 ps) a
-# spread's worth over the target. The skew that the band leaves is taken by
-# the clock balance of the ECO on extracted parasitics, which slows early
-# branches. The chains are of a small buffer, so that the root net, which
-# carries every chain's first buffer, sees 0.53 fF a chain in place of 2.34.
+# under the latest sink of the slowest branch without a chain, as the
+# placement estimates give them; a branch within the band gets none. Against
+# extraction, the estimates put run F14's branch means between 31 ps late
+# and 49 ps early, beside the trunk's common 20 ps, and a chain cannot be
+# taken back after routing: chains sized to the slowest estimated mean set
+# F14's insertion delay (386.0 ps at SS, where the slowest branch without a
+# chain reached 344.9 ps, run T3). Balancing on means also put a branch with
+# a wide spread (the ring pairs', 55 ps) a spread's worth over the target.
+# The skew that the band leaves is taken by the clock balance of the ECO on
+# extracted parasitics, which slows early branches. The chains are of a
+# small buffer, so that the root net, which carries every chain's first
+# buffer, sees 0.53 fF a chain in place of 2.34.
 proc branch_latest {heads} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
