@@ -411,3 +411,43 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,226 (cells 11,644 + macros 14,582)
      - F14: the release run of release 1.1
+   * - N1
+     - dc87653 (branch tree-1.3), F14's placement, 8 threads
+     - tree stage with the branch balance on latest sinks and a band, routed; ECO stopped at its hold cells' routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - T3: insertion delay of clk, the branch balance
+   * - F15
+     - dc87653, clean clone
+     - make signoff, stopped in the detailed route once N1 had shown 359.1 ps at SS (tree and global route identical to N1's by md5)
+     -
+     -
+     -
+     -
+     -
+     -
+     - T3: insertion delay of clk, the branch balance
+   * - N2
+     - 3f9d239 (branch tree-1.3), F14's placement, 6 threads
+     - N1 and long inner clock nets cut by driver copies, routed to the final database (insertion 345.2 ps at SS, skew 43.8 ps; sign-off not run)
+     - +6.8 (flow's ECO session)
+     -
+     - +7.7 (flow's ECO session)
+     -
+     -
+     -
+     - T3: insertion delay of clk, the branch balance
+   * - F16
+     - 2a16e51, clean clone
+     - make signoff, record on: release run of release 1.2 (insertion 345.2 ps at SS)
+     - +6.8 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,138 (cells 11,556 + macros 14,582)
+     - T3: insertion delay of clk, the branch balance

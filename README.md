@@ -10,28 +10,39 @@ hardened once and placed sixteen times on the chip.
 
 ![Routed jdc block](runs/images/routed.png)
 
-The picture is the final database of run F14 (see runs/), 264 x 179 um: the
+The picture is the final database of run F14, release 1.1 (see runs/), 264 x 179 um: the
 eight ring SRAMs in facing pairs along the north edge, the two shift maps on
 the south edge west of centre, the line delay in the southeast.
 
 ## Status
 
-**Release 1.1** is commit `95dfa0a`. Run F14, `make signoff THREADS=8
+**Release 1.2** is commit `2a16e51`. Run F16, `make signoff THREADS=8
 RECORD=1` from a clean clone of that commit, gives **`SIGNOFF PASS`** on
-`jdc`: all 29 applicable checks pass (setup +12.6 ps at SS, hold +7.8 ps at
-FF, clocks with a clock-pin slew of 57.5 ps at TT and a port skew of 34.3 ps,
-slew, routing with 0 markers, DRC, LVS, the comparison with the RTL, the lock
-and the rest), in 143 minutes (runs/f14_make_signoff.rst). The run wrote
-runs/signoff.csv, so its record check had nothing to compare. The figures
-under Targets and results are F14's unless a row names another run.
+`jdc`: all 29 applicable checks pass (setup +6.8 ps at SS, hold +7.7 ps at
+FF, clocks with a clock-pin slew of 52.6 ps at TT and a port skew of 31.1 ps,
+slew, routing, DRC, LVS, the comparison with the RTL, the lock and the rest),
+and every project script passes, check-skew included: the insertion delay of
+clk is 345.2 ps at SS (limit 350), 281.3 ps at TT and 248.9 ps at FF, with
+43.8, 45.8 and 50.0 ps of skew. The run took 124 minutes on 8 threads and
+wrote runs/signoff.csv. signoff/pending is empty. The figures under Targets
+and results are F16's where a row names it, and F14's (release 1.1, the same
+RTL and placement) elsewhere.
 
-One target of the specification stays open, in signoff/pending: the insertion
-delay of clk at SS, 386.0 ps against 350 (318.2 ps at TT and 287.2 ps at FF
-pass). It is measured by the project's clock script, not by sign-off, so
-`make signoff` ends with one failed step (check-skew) although sign-off passes.
-Every other project script passes.
+What changed for release 1.2 (since release 1.1, run T3):
 
-What changed for release 1.1 (since run F12):
+- the tree stage balances each branch on its latest sink, not its mean, and
+  gives a branch a delay chain only down to 30 ps under the slowest branch
+  without one: chains sized on placement estimates, which erred by 31 ps late
+  to 49 ps early a branch, had set release 1.1's insertion delay (386.0 ps)
+- the chains are of BUFx2 (0.53 fF on the root net, where BUFx12f put 2.34)
+- tree buffers below the root whose nets span over 100 um are copied on their
+  own input net, each copy serving a group of its loads within 80 um, so no
+  level is added; the register tree's 161.5 um net had taken 51.1 ps of wire
+- with shorter leaf-driver nets the worst clock-pin slew at TT is 52.6 ps, and
+  the ECO's clock-pin sizing had nothing to size
+
+What changed for release 1.1 (since run F12), in the flow that release 1.2
+keeps:
 
 - the tree stage repeats its database: every loop of the tree, restitch,
   balance and ECO scripts runs in an order taken from names or database order.
@@ -99,13 +110,15 @@ Closed:
 - the RTL at LAGS 5 with all 11 macros, matching the model bit for bit over the
   eleven bench runs, and on the synthesized and final netlists (gate-level
   simulation)
-- sign-off on run F14, `SIGNOFF PASS`: setup and hold in both modes at SS, TT
-  and FF, clocks (clock-pin slew 57.5 ps at TT, port skew 34.3 ps), slew,
+- sign-off on run F16 (release 1.2), `SIGNOFF PASS`: setup and hold in both
+  modes at SS, TT and FF, clocks (clock-pin slew 52.6 ps at TT, port skew
+  31.1 ps), slew,
   routing, DRC, LVS, parasitics, equivalence, the comparison with the RTL,
-  crossings, structure, power and static IR drop (1.12%, estimates), coverage
+  crossings, structure, power and static IR drop (0.89%, estimates), coverage
   (lines 100%, branches 99.5%), mutants (27 of 30, 17 of 20) and the die-area
   goal; runs/signoff.csv written for the record check of later runs
-- skew over every sink at SS, TT and FF (45.2, 44.7, 57.7 ps, run F14)
+- skew over every sink at SS, TT and FF (43.8, 45.8, 50.0 ps, run F16) and
+  the insertion delay of clk within 350 ps at each (345.2 ps at SS, run F16)
 - scan: 16 chains (15 of 667 to 668 flops on clk, one of 76 on reg_clk),
   restitched by clock leaf after the tree and flushed end to end on the final
   netlist; the four-state reset simulation on the RTL and the synthesized
@@ -115,27 +128,22 @@ Closed:
 - repeatability of the tree stage (run T1), and the repair constraints' port
   lists and their error branch, tested
 
-Open (the first in signoff/pending, the rest listed here):
-- insertion delay 386.0 ps at SS against 350 (318.2 TT and 287.2 FF pass, run
-  F14), under the three-attempt rule after nine attempts, best 347.4 ps (run
-  F5a). The clock pin is in the southwest corner, the trunk and the root take
-  about 130 to 160 ps, and the clock balance can only delay early branches.
-  The ninth attempt changed the tree's structure (a split root, inner buffers at the
-  centre of their loads, an intermediate level on long nets) and brought the
-  latest sink from 367.2 to 356.0 ps at SS on global-route parasitics; routed
-  and extracted, trial E4 gave 383.7 ps, so the routed clock nets, not the
-  tree's topology, hold most of the gap (run T2). No sign-off run was made of
-  the trials.
-- the clock-pin slew margin is small: the ECO's larger leaf driver took the
-  worst pin from 60.0 to 57.5 ps in F14 (60 ps limit), since the leaf's wire
-  sets most of the slew. A leaf split by wire length, which would act on the
-  wire, is not written.
+Open (signoff/pending is empty; these are listed here):
+- the insertion delay at SS has 4.8 ps of margin (345.2 ps, run F16); the
+  register tree sets it, through a driver copy whose 75.8 um net takes 30.4 ps
+  of wire, and some clock nets still route on M4 and M5 although the router
+  is given M6 and M7 for clocks (run T3)
+- the extraction that sign-off and the project's clock script read gives the
+  trunk's 0.16 um wires the resistance of a minimum-width wire (11.9 ohm/um on
+  M6), so the trunk's wide rule gains nothing in the figures (run T3)
 - the post-tree repair does not repeat itself exactly: from one tree database
   its mirroring turned 33,658 cells in F14 and 33,657 in F13, and the two
   4_cts.odb differ; the global route databases after them are identical (run
   T1), so the runs did not part
-- the tree trials of run T2 stand on the branch tree-1.2, not merged, since no
-  sign-off run of them was made
+- the tree trials of run T2 stand on the branch tree-1.2, not merged
+- the integration notes (doc/integration.rst) have run F14's figures (release
+  1.1); run F16's clock figures are in runs/t3_tree_balance.rst and the
+  table above, and the notes' tables were not redone for release 1.2
 - a TUSER on an intact line is taken as an error of that line, so a line that
   follows one that lost both its end and its TLAST is lost (specification,
   Framing of the live stream)
@@ -160,21 +168,21 @@ path through an SRAM, and the power and IR figures, are estimates.
 | Latency | fixed, at most 40 cycles | 36, constant | F14, 95dfa0a |
 | Seed loop | at most 13 cycles | 11 by the pipeline schedule; the RTL assertion (limit 13) held on every window of every run | F6, 86d8b00 |
 | Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 100%, branches 99.5%; 27 of 30 and 17 of 20 mutants caught | F14, 95dfa0a |
-| Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells after synthesis at LAGS 5, 86,068 placed with taps, fill and buffers | F14, 95dfa0a |
+| Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells after synthesis at LAGS 5, 84,963 placed with taps, fill and buffers | F16, 2a16e51 |
 | Slew | 320 ps at every pin | pass at SS, TT and FF | F14, 95dfa0a |
 | Outline | 1.5:1, 54% starting utilization | core 261.792 x 174.960 um in the die of RTL freeze, 54.67% starting | F7, 30ca269 |
 | Die area | at most 47,322 um2 | 47,321.3 um2 | F14, 95dfa0a |
-| Setup, routed | 0 ps at SS, TT, FF, both modes | +12.6 ps func SS, +137.0 TT, +183.7 FF; shift +5.62 ns | F14, 95dfa0a |
-| Hold, routed | 0 ps at SS, TT, FF, both modes | +10.7 ps SS, +9.7 TT, +7.8 FF, both modes | F14, 95dfa0a |
-| Clock-pin slew | 60 ps at TT | 57.5 ps | F14, 95dfa0a |
-| Port register skew | 5% of the period | 34.3 ps | F14, 95dfa0a |
-| Skew | 80 ps over every sink | 45.2 ps SS, 44.7 TT, 57.7 FF | F14, 95dfa0a |
-| Insertion delay | 350 ps from the clk pin | 386.0 ps SS (open), 318.2 TT, 287.2 FF; best at SS 347.4 (F5a) | F14, 95dfa0a |
-| SLVT share | at most 28% of cells | 5.51% | F14, 95dfa0a |
+| Setup, routed | 0 ps at SS, TT, FF, both modes | +6.8 ps func SS, +91.3 TT, +130.2 FF; shift +5.60 ns | F16, 2a16e51 |
+| Hold, routed | 0 ps at SS, TT, FF, both modes | +13.9 ps SS, +12.8 TT, +7.7 FF, both modes | F16, 2a16e51 |
+| Clock-pin slew | 60 ps at TT | 52.6 ps | F16, 2a16e51 |
+| Port register skew | 5% of the period | 31.1 ps | F16, 2a16e51 |
+| Skew | 80 ps over every sink | 43.8 ps SS, 45.8 TT, 50.0 FF | F16, 2a16e51 |
+| Insertion delay | 350 ps from the clk pin | 345.2 ps SS, 281.3 TT, 248.9 FF (release 1.1: 386.0 at SS) | F16, 2a16e51 |
+| SLVT share | at most 28% of cells | 4.59% | F16, 2a16e51 |
 | Routing | no marker, no open | 0 and 0 | F14, 95dfa0a |
 | DRC, LVS | no class of error beyond a stock block's | pass (DRC on sign-off's sample of windows) | F14, 95dfa0a |
-| Power | at the workload | 72.5 mW, of which 40.3 mW SRAM and 7.7 mW clock (estimate) | F14, 95dfa0a |
-| Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 1.12%, sign-off's figure (estimate) | F14, 95dfa0a |
+| Power | at the workload | 71.6 mW, of which 40.3 mW SRAM and 6.9 mW clock (estimate) | F16, 2a16e51 |
+| Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 0.89%, sign-off's figure (estimate) | F16, 2a16e51 |
 | Scan flush | every chain | 16 chains flush (longest 668 flops) | F14, 95dfa0a |
 
 The worst setup and hold path of each mode and corner is in
@@ -199,18 +207,29 @@ doc/integration.rst.
 
 ## Releases
 
+### Release 1.2
+
+Release 1.2 is commit `2a16e51`. Its release run is F16: `make signoff
+THREADS=8 RECORD=1` from a clean clone of that commit, 124 minutes on 8
+threads (runs/t3_tree_balance.rst), which gives `SIGNOFF PASS` on `jdc` with
+every project script passing, and wrote runs/signoff.csv. Nothing is pending.
+`signoff run signoff/jdc.toml --release` was not run. The hand-off views are
+those that `make handoff` writes from F16's final database; the integration
+notes still carry release 1.1's figures. Later commits on main change only
+records and documents.
+
 ### Release 1.1
 
 Release 1.1 is commit `95dfa0a`. Its release run is F14: `make signoff
 THREADS=8 RECORD=1` from a clean clone of that commit, 143 minutes on 8 threads
 (runs/f14_make_signoff.rst), which gives `SIGNOFF PASS` on `jdc` and wrote
 runs/signoff.csv. Every project script passes except check-skew, for the
-insertion delay of clk at SS (386.0 ps against 350), the one row in
+insertion delay of clk at SS (386.0 ps against 350), then the one row in
 signoff/pending. `signoff run signoff/jdc.toml --release`, under which nothing
-may be open, was not run while that row stands. Closed and open are as listed
-under Status; the hand-off and its integration notes (doc/integration.rst) are
-those of run F14. Later commits on main change only records, documents and
-project scripts that `make signoff` does not run.
+may be open, was not run while that row stood. The hand-off and its
+integration notes (doc/integration.rst) are those of run F14. The commits after
+it up to release 1.2's two tree-stage commits changed only records, documents
+and project scripts that `make signoff` does not run.
 
 The first release run, F13 (`make signoff THREADS=8 RECORD=1` from a clean clone
 of commit 1ebd5ac), stopped at the first timing model, since load.tcl's loop
