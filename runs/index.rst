@@ -441,6 +441,16 @@ macro area. The last column names the record of each run that decided something.
      -
      -
      - T3: insertion delay of clk, the branch balance
+   * - F16 (first start)
+     - 3f9d239, clean clone
+     - make signoff, stopped after about 25 minutes before routing, to run from 2a16e51 (comments corrected)
+     -
+     -
+     -
+     -
+     -
+     -
+     - T3: insertion delay of clk, the branch balance
    * - F16
      - 2a16e51, clean clone
      - make signoff, record on: release run of release 1.2 (insertion 345.2 ps at SS)

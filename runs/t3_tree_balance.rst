@@ -187,7 +187,10 @@ Run F16 ran ``make signoff THREADS=8 RECORD=1`` from a clean clone of commit
 4_1_cts.tcl and backend.mk) beside the project, with an empty build folder, in
 124 minutes on 8 threads (N2's final stage and clock checks shared the machine
 for part of it). Its tree and routing gave the same clock figures as N2 at 6
-threads.
+threads. A first start of F16, from a clean clone of 3f9d239,
+was stopped after about 25 minutes, before routing, so that the release
+commit would carry the corrected comments of 2a16e51; its folder was removed.
+The layout picture (runs/images/routed.png) is F16's final database.
 
 ::
 

@@ -10,7 +10,7 @@ hardened once and placed sixteen times on the chip.
 
 ![Routed jdc block](runs/images/routed.png)
 
-The picture is the final database of run F14, release 1.1 (see runs/), 264 x 179 um: the
+The picture is the final database of run F16, release 1.2 (see runs/), 264 x 179 um: the
 eight ring SRAMs in facing pairs along the north edge, the two shift maps on
 the south edge west of centre, the line delay in the southeast.
 
@@ -281,13 +281,12 @@ own checks (no unconstrained endpoint, no constraint that matches nothing, legal
 macros, every supply pin connected, the floorplan and scan rules),
 `signoff run --early` on the globally placed database, and the four-state reset
 simulation on the RTL and the synthesized netlist. `.ci/run` calls it. A clean
-clone took 9.2 minutes on 8 threads (commit 3f60ca3, with a tree trial
-sharing the machine).
+clone took 8.7 minutes on 8 threads (commit 7fd8102).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off and then the project scripts (skew and insertion
 delay at three corners, scan flush on the final netlist, four-state reset, SLVT
 share, floorplan rules, read-back of the hand-off views), and fails at the end
-if any step failed; `RECORD=1` also writes runs/signoff.csv. Run F14 took
-143 minutes on 8 threads. Stages: `make synth`, `floorplan`, `place`, `cts`,
+if any step failed; `RECORD=1` also writes runs/signoff.csv. Run F16 took
+124 minutes on 8 threads. Stages: `make synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `gds`, `handoff`, `check-handoff`.
