@@ -7,21 +7,23 @@ block ``jdc``. The block is a 263.952 x 179.280 um ASAP7 macro with its supply
 pins on M9, right under the chip's bumps, and its core clock entering at the
 southwest corner.
 
-The figures in the tables come from run F14, the release run of release 1.1:
-``make signoff THREADS=8 RECORD=1`` from a clean clone of commit 95dfa0a
-(the record of run F14). Sign-off gives ``SIGNOFF PASS`` on ``jdc``: the block
-is signed off. One target of the specification that sign-off does not judge
-stays open, the insertion delay of clk at SS, which the project's clock
-script measures (Open items). Figures that rest on the typical-only SRAM views
-are marked as estimates. ``make integration-figures`` prints the physical and
-timing-model figures of these tables from the final database and the models.
+The figures in the tables come from run F16, the release run of release 1.2:
+``make signoff THREADS=8 RECORD=1`` from a clean clone of commit 2a16e51
+(record T3, section F16: the release run of release 1.2). Sign-off gives
+``SIGNOFF PASS`` on ``jdc`` and every project script passes, so the block is
+signed off and no target of the specification is open. Figures that rest on
+the typical-only SRAM views or on the stated SRAM power are marked as
+estimates. ``make integration-figures`` prints the physical and timing-model
+figures of these tables from the final database and the models. For this
+edition its two scripts were run by hand on F16's own final database and
+hand-off models, so nothing was rebuilt for them.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes every view into ``build/flow/handoff/`` from the final
 database, and ``make check-handoff`` reads each one back once in a fresh
-session of OpenROAD, OpenSTA or KLayout. In run F14 all ten reads passed.
+session of OpenROAD, OpenSTA or KLayout. In run F16 all ten reads passed.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +60,7 @@ that of RTL freeze (settings ``DIE_WIDTH`` and ``DIE_HEIGHT``), so it no longer
 changes with the netlist. The core sits 1.08 um inside it on the west and east
 sides and 2.16 um on the south and north sides.
 
-.. list-table:: Outline (final database of run F14, commit 95dfa0a)
+.. list-table:: Outline (final database of run F16, commit 2a16e51)
    :header-rows: 1
 
    * - Item
@@ -88,7 +90,7 @@ Under each copy lie six bump columns and four bump rows. The bumps of the west
 column and of the south row are centred on the block's west and south edges,
 so half of each of their 16 um landing pads lies outside the outline.
 
-.. list-table:: Bumps over one copy (the M9 straps of run F14, and the [power] table of signoff/jdc.toml that sign-off fed them from)
+.. list-table:: Bumps over one copy (the M9 straps of run F16, and the [power] table of signoff/jdc.toml that sign-off fed them from)
    :header-rows: 1
 
    * - Net
@@ -121,7 +123,7 @@ straps at 96.8 and 103.2 um. The bumps are the only supply connection the block
 needs. The straps stop inside the outline, so the chip's own grid does not
 connect to them at the edge.
 
-.. list-table:: M9 supply straps (final database, run F14, commit 95dfa0a)
+.. list-table:: M9 supply straps (final database, run F16, commit 2a16e51)
    :header-rows: 1
    :widths: 10 44 10 12 24
 
@@ -154,7 +156,7 @@ the west and east edges, at a pitch of 0.096 um. The pin placer chose the bit
 order inside each group to shorten the block's own wiring, so the buses are not
 in bit order. The chip's router must take each bit's place from ``jdc.lef``.
 
-.. list-table:: Pins by edge (final database, run F14, commit 95dfa0a)
+.. list-table:: Pins by edge (final database, run F16, commit 2a16e51)
    :header-rows: 1
    :widths: 12 34 10 10 34
 
@@ -228,7 +230,7 @@ buffers inside the block carries it to the centre of the ring and correlator.
 The register clock ``reg_clk`` enters among the register port's pins on the
 south edge.
 
-.. list-table:: Clock arrival at the sinks, from the clock pin (make check-skew, run F14, commit 95dfa0a)
+.. list-table:: Clock arrival at the sinks, from the clock pin (make check-skew, run F16, commit 2a16e51)
    :header-rows: 1
 
    * - Clock
@@ -238,48 +240,54 @@ south edge.
      - Skew (ps)
    * - clk
      - SS
-     - 340.9
-     - 386.0
-     - 45.2
+     - 301.4
+     - 345.2
+     - 43.8
    * - clk
      - TT
-     - 273.5
-     - 318.2
-     - 44.7
+     - 235.6
+     - 281.3
+     - 45.8
    * - clk
      - FF
-     - 229.5
-     - 287.2
-     - 57.7
+     - 198.9
+     - 248.9
+     - 50.0
    * - reg_clk
      - SS
-     - 67.5
-     - 70.7
-     - 3.2
+     - 65.4
+     - 67.7
+     - 2.4
    * - reg_clk
      - TT
-     - 49.9
-     - 53.1
-     - 3.1
+     - 48.8
+     - 51.1
+     - 2.3
    * - reg_clk
      - FF
-     - 41.1
-     - 44.4
-     - 3.3
+     - 40.5
+     - 42.9
+     - 2.4
 
-The sinks are the flip-flops and the SRAM clock pins. The specification's limits
-are 80 ps of skew and 350 ps of insertion delay. The skew is within its limit at
-every corner; the insertion delay at SS is 36.0 ps over its limit (Open items).
-The clock gates' CLK pins, which the script lists apart, are no sinks.
+The sinks are the flip-flops and the SRAM clock pins. The clock gates' CLK
+pins, which the script lists apart, are no sinks. The specification's limits
+are 80 ps of skew and 350 ps of insertion delay, and both hold at every
+corner. The insertion delay at SS has only 4.8 ps of margin. The latest sinks
+at SS hang on the register tree, whose latest path runs through a copy of a
+tree buffer driving a 75.8 um net with 30.4 ps of wire (run N2, which gave
+the same clock figures as F16, record T3). The script reports each sink's late
+arrival, with the 5% late derate of the constraints.
 
 The block's port budgets count from the mean clock arrival at its own
 registers, not from the clock pin. The chip's registers that launch into the
 block or capture from it must therefore be clocked about one mean arrival
 later than the block's clock pin, or their paths lose that time. Sign-off
 reports the mean at each corner, and every register on a port path of ``clk``
-lies within 5% of the period (44.4 ps) of it.
+lies within 5% of the period (44.4 ps) of it. Sign-off takes each register's
+arrival midway between its early and late arrival, so its mean lies below the
+earliest sink of the table above.
 
-.. list-table:: Mean clock arrival at the registers, from the clock pin (sign-off clocks check, run F14, commit 95dfa0a)
+.. list-table:: Mean clock arrival at the registers, from the clock pin (sign-off clocks check, run F16, commit 2a16e51)
    :header-rows: 1
 
    * - Clock
@@ -287,22 +295,23 @@ lies within 5% of the period (44.4 ps) of it.
      - TT (ps)
      - FF (ps)
    * - clk, mean
-     - 342.6
-     - 268.0
-     - 228.3
+     - 295.5
+     - 233.1
+     - 200.5
    * - clk, port register furthest from the mean
-     - 315.6 (-27.0)
-     - 290.1 (+22.1)
-     - 262.6 (+34.3)
+     - 320.5 (+25.0)
+     - 261.5 (+28.4)
+     - 231.5 (+31.1)
    * - reg_clk, mean
-     - 63.6
-     - 47.4
-     - 39.5
+     - 61.4
+     - 46.3
+     - 38.8
 
 The spine must deliver the clock at the ``clk`` pin of every copy with the
 chip's own skew between copies, and with an edge no slower than a
 BUFx4_ASAP7_75t_R gives when it drives the pin directly, because sign-off
-timed the block with that driver.
+timed the block with that driver. A slower edge delays every sink, and at SS
+the 4.8 ps above are all it may take before the insertion delay passes 350 ps.
 
 Timing models
 =============
@@ -311,25 +320,29 @@ The models are written by OpenSTA's ``write_timing_model`` from the final
 database with its extracted parasitics, one corner in a session of its own,
 since with several corners loaded the fast model gets the slow clock-to-output.
 
-.. list-table:: Timing models (run F14, commit 95dfa0a)
+.. list-table:: Timing models (run F16, commit 2a16e51)
    :header-rows: 1
 
    * - File
      - Corner
      - Mode
-     - Clock tree path of clk in the model, min to max (ps)
+     - Clock tree path of clk, min to max (ps)
+     - Clock tree path of reg_clk, min to max (ps)
    * - ``jdc_SS.lib``
      - SS, 0.63 V, 100 C
      - func
-     - 295.4 to 357.7
+     - 262.5 to 318.9
+     - 41.6 to 47.2
    * - ``jdc_TT.lib``
      - TT
      - func
-     - 240.6 to 296.8
+     - 207.4 to 261.7
+     - 33.3 to 38.0
    * - ``jdc_FF.lib``
      - FF, 0.77 V, 0 C
      - func
-     - 203.3 to 268.9
+     - 176.8 to 232.5
+     - 29.1 to 33.3
 
 Every input has a setup and a hold arc against its clock, every output a
 clock-to-output arc, and each arc is measured from the clock pin, so the
@@ -348,33 +361,33 @@ The models assume:
   16 ps on the data inputs at SS, run V1 on the database of run F3b),
 * the pin capacitances of the final netlist (below).
 
-.. list-table:: Pin capacitance in the models (run F14, commit 95dfa0a)
+.. list-table:: Pin capacitance in the models (run F16, commit 2a16e51)
    :header-rows: 1
 
    * - Pins
      - SS (fF)
      - FF (fF)
    * - pix_in_*
-     - 0.65 to 7.80
-     - 0.72 to 7.87
+     - 0.65 to 11.21
+     - 0.72 to 11.29
    * - other inputs that a register reads
-     - 0.82 to 3.41
-     - 0.89 to 3.83
+     - 0.78 to 3.43
+     - 0.85 to 3.86
    * - clk
      - 2.61
      - 3.10
    * - reg_clk
-     - 6.56
-     - 7.05
+     - 5.57
+     - 6.07
    * - outputs (the block's own wire, and the gates on the output's net)
-     - 0.18 to 9.16
-     - 0.18 to 9.35
+     - 0.16 to 7.36
+     - 0.16 to 7.56
 
-The pixel data inputs are the heaviest inputs (2.90 to 7.80 fF at SS) because
-hold repair placed the first buffer of each pix_in_tdata net up to 39 um from
+The pixel data inputs are the heaviest inputs (2.89 to 11.21 fF at SS) because
+hold repair placed the first buffer of each pix_in_tdata net up to 54 um from
 its pin inside the west edge, so the pin carries that wire. The heaviest
-output is ``ref_in_tready`` (9.16 fF at SS), whose net also drives cells inside the
-block. The inputs that no register reads show 0 fF.
+output is ``ref_in_tready`` (7.36 fF at SS), whose net also drives cells inside
+the block. The inputs that no register reads show 0 fF.
 
 They leave out:
 
@@ -392,6 +405,12 @@ uncertainty removed came out identical (run V1, on the database of run F3b),
 so the chip must apply its own setup and hold uncertainty at the block's
 ports.
 
+Inside the block, both clocks were closed with 27 ps of setup and 10 ps of hold
+uncertainty. The worst paths keep 6.8 ps of setup slack at SS in func mode and
+7.7 ps of hold slack at FF, both into a ring SRAM, so both are estimates. Any
+jitter at the ``clk`` pin beyond what that uncertainty covers comes out of
+these two margins.
+
 Port budgets
 ------------
 
@@ -399,7 +418,7 @@ These are the budgets that the block was closed against. Each counts from the
 mean clock arrival at the block's registers (Clock), and the minimum delay of
 every port is 0.
 
-.. list-table:: Port budgets (the mode constraints of commit 95dfa0a, as since commit 1708831; signed off in run F14)
+.. list-table:: Port budgets (the mode constraints of commit 2a16e51, unchanged since commit 1708831; signed off in run F16)
    :header-rows: 1
 
    * - Ports
@@ -447,7 +466,7 @@ passes a buffer before it fans out.
 Power and IR drop
 =================
 
-.. list-table:: Power of one copy at the peak workload (sign-off power check, run F14, commit 95dfa0a, estimates)
+.. list-table:: Power of one copy at the peak workload (sign-off power check, run F16, commit 2a16e51, estimates)
    :header-rows: 1
 
    * - Part
@@ -455,19 +474,19 @@ Power and IR drop
    * - SRAMs, at their stated full-rate figures
      - 40.3
    * - clock network
-     - 7.7
+     - 6.9
    * - flip-flops
      - 9.8
    * - combinational logic
-     - 14.7
+     - 14.6
    * - total
-     - 72.5
+     - 71.6
    * - of which leakage, at TT
      - 0.2
    * - total at 1.25 times the peak workload
-     - 90.6
+     - 89.5
    * - sixteen copies at the peak workload
-     - 1,159
+     - 1,146
 
 The peak workload is the bench's sustained run on a dense memory-array image.
 
@@ -476,7 +495,7 @@ workload's power. Drop is linear in current on a fixed grid, so that is 2.4% at
 the workload's own power, where sign-off measures. The drops of the block and
 of the chip's bumps, package and grid add, so the 3% is shared between them.
 
-.. list-table:: Static IR drop of one copy and the chip's share (sign-off ir check, run F14, commit 95dfa0a, estimates)
+.. list-table:: Static IR drop of one copy and the chip's share (sign-off ir check, run F16, commit 2a16e51, estimates)
    :header-rows: 1
 
    * - Rail
@@ -485,27 +504,56 @@ of the chip's bumps, package and grid add, so the 3% is shared between them.
      - Block at 1.25 times peak (%)
      - Left for the chip at 1.25 times peak (%)
    * - VDD
-     - 7.85
-     - 1.12
-     - 1.40
-     - 1.60
+     - 5.78
+     - 0.83
+     - 1.03
+     - 1.97
    * - VSS
-     - 6.27
-     - 0.90
+     - 6.25
+     - 0.89
      - 1.12
      - 1.88
 
-The block's share is its own drop in run F14 at 1.25 times peak, 1.40% on VDD
-and 1.12% on VSS (9.8 and 7.8 mV of the 21 mV). The chip's bumps, package and
+The block's share is its own drop in run F16 at 1.25 times peak, 1.03% on VDD
+and 1.12% on VSS (7.2 and 7.8 mV of the 21 mV). The chip's bumps, package and
 any chip-level grid that these bumps share must keep within what is left,
-1.60% on VDD and 1.88% on VSS (11.2 and 13.2 mV). The block's sign-off limit is
+1.97% on VDD and 1.88% on VSS (13.8 and 13.2 mV). The block's sign-off limit is
 still the whole 2.4% at the workload, so a later change to the block must be
 held to its share by hand.
 
+The requirement counts the SRAM supply pins too. Their drop was read from the
+voltage files of sign-off's ir check, in which each macro's supply terminal is
+one node joining all its M4 pins.
+
+.. list-table:: Static IR drop at the SRAM supply pins (sign-off ir check, run F16, commit 2a16e51, estimates)
+   :header-rows: 1
+
+   * - Rail
+     - Worst SRAM
+     - Drop at the workload (mV)
+     - Drop at the workload (%)
+     - Drop at 1.25 times peak (%)
+   * - VDD
+     - line delay
+     - 4.32
+     - 0.62
+     - 0.77
+   * - VSS
+     - line delay
+     - 4.64
+     - 0.66
+     - 0.83
+
+Every SRAM stays under the block's worst point, so the share above covers
+them. Of the ring and shift-map SRAMs the worst reads 3.93 mV on VDD and
+3.15 mV on VSS.
+
 The analysis feeds each bump as three points on every M9 strap of its own net
 under its landing pad and takes the bumps as ideal sources, so the drop above
-lies entirely inside the block. The worst point of both rails is at the clock
-root, near (127.8, 106.0) um.
+lies entirely inside the block. The worst point of VDD is at the clock root,
+among the clock gates and their feed buffers, near (126.4, 106.7) um. That of
+VSS is at two SRAM clock buffers just east of the line-delay SRAM, near
+(221.6, 27.5) um.
 
 Resets, register port and streams
 =================================
@@ -556,7 +604,7 @@ The block has full scan in 16 chains. Shift mode is entered by holding
 ASAP7's scan flip-flop has only an inverted output, so a chain with an odd
 number of flip-flops inverts.
 
-.. list-table:: Scan chains (final database, run F14, commit 95dfa0a)
+.. list-table:: Scan chains (final database, run F16, commit 2a16e51)
    :header-rows: 1
 
    * - Chains
@@ -584,25 +632,27 @@ The chains are stitched by place after global placement and stitched again by
 clock leaf once the clock tree stands (the specification, section Test). The
 order of the flip-flops in a chain is therefore known only from the final
 database, and the chip's test program must take it from ``jdc.v``, as the scan
-flush does. In run F14 the scan flush of the final netlist passed on all 16
+flush does. In run F16 the scan flush of the final netlist passed on all 16
 chains.
 
 Open items
 ==========
 
-One target of the specification stays open after run F14. Sign-off does not
-judge it; the project's clock script measures it (``make check-skew``), and it
-stands in signoff/pending with its figures.
+No target of the specification is open after run F16, and signoff/pending is
+empty. The narrow margins that the chip must leave to the block are given
+under Clock (insertion delay) and Timing models (setup and hold). Two limits
+of what was checked remain.
 
-.. list-table:: Open items (run F14, commit 95dfa0a)
+.. list-table:: Open items (run F16, commit 2a16e51)
    :header-rows: 1
    :widths: 24 76
 
    * - Item
-     - Figure
-   * - insertion delay of clk
-     - 386.0 ps at SS against 350 (318.2 ps at TT and 287.2 ps at FF
-       pass), set by the latest branches of the tree after routing. The chip
-       sees it in the timing models, whose arcs are measured from the clock
-       pin (Timing models). Nine attempts are recorded in runs/, the last a
-       change of the tree's structure (run T2).
+     - State
+   * - DRC coverage
+     - Sign-off's DRC ran on its default sample of 98 of the die's 486
+       windows, not on the whole die.
+   * - SRAM views
+     - The SRAM views are typical only and the SRAM power is the stated
+       figure, so every path through an SRAM and the power and IR figures are
+       estimates.

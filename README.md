@@ -24,9 +24,8 @@ slew, routing, DRC, LVS, the comparison with the RTL, the lock and the rest),
 and every project script passes, check-skew included: the insertion delay of
 clk is 345.2 ps at SS (limit 350), 281.3 ps at TT and 248.9 ps at FF, with
 43.8, 45.8 and 50.0 ps of skew. The run took 124 minutes on 8 threads and
-wrote runs/signoff.csv. signoff/pending is empty. The figures under Targets
-and results are F16's where a row names it, and F14's (release 1.1, the same
-RTL and placement) elsewhere.
+wrote runs/signoff.csv. signoff/pending is empty. Every row under Targets and
+results is measured by F16.
 
 What changed for release 1.2 (since release 1.1, run T3):
 
@@ -123,7 +122,7 @@ Closed:
   restitched by clock leaf after the tree and flushed end to end on the final
   netlist; the four-state reset simulation on the RTL and the synthesized
   netlist; the SLVT share; the floorplan rules
-- the hand-off views, each read back, and the integration notes from run F14
+- the hand-off views, each read back, and the integration notes from run F16
 - the starting utilization, 54.67% in the core within the die of RTL freeze
 - repeatability of the tree stage (run T1), and the repair constraints' port
   lists and their error branch, tested
@@ -141,9 +140,6 @@ Open (signoff/pending is empty; these are listed here):
   4_cts.odb differ; the global route databases after them are identical (run
   T1), so the runs did not part
 - the tree trials of run T2 stand on the branch tree-1.2, not merged
-- the integration notes (doc/integration.rst) have run F14's figures (release
-  1.1); run F16's clock figures are in runs/t3_tree_balance.rst and the
-  table above, and the notes' tables were not redone for release 1.2
 - a TUSER on an intact line is taken as an error of that line, so a line that
   follows one that lost both its end and its TLAST is lost (specification,
   Framing of the live stream)
@@ -164,14 +160,14 @@ path through an SRAM, and the power and IR figures, are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | 2,048 cycles a line | 2,048 | F14, 95dfa0a |
-| Latency | fixed, at most 40 cycles | 36, constant | F14, 95dfa0a |
-| Seed loop | at most 13 cycles | 11 by the pipeline schedule; the RTL assertion (limit 13) held on every window of every run | F6, 86d8b00 |
-| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 100%, branches 99.5%; 27 of 30 and 17 of 20 mutants caught | F14, 95dfa0a |
+| Throughput | 2,048 cycles a line | 2,048 | F16, 2a16e51 |
+| Latency | fixed, at most 40 cycles | 36, constant | F16, 2a16e51 |
+| Seed loop | at most 13 cycles | 11 by the pipeline schedule; the RTL assertion (limit 13) held on every window of the 11 bench runs, and a copy with its limit at 10 failed the bench | F16, 2a16e51 |
+| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 100%, branches 99.5%; 27 of 30 and 17 of 20 mutants caught | F16, 2a16e51 |
 | Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells after synthesis at LAGS 5, 84,963 placed with taps, fill and buffers | F16, 2a16e51 |
-| Slew | 320 ps at every pin | pass at SS, TT and FF | F14, 95dfa0a |
-| Outline | 1.5:1, 54% starting utilization | core 261.792 x 174.960 um in the die of RTL freeze, 54.67% starting | F7, 30ca269 |
-| Die area | at most 47,322 um2 | 47,321.3 um2 | F14, 95dfa0a |
+| Slew | 320 ps at every pin | pass at SS, TT and FF, worst 289.1 ps at SS | F16, 2a16e51 |
+| Outline | 1.5:1, 54% starting utilization | core 261.792 x 174.960 um in the die of RTL freeze, 54.67% starting | F16, 2a16e51 |
+| Die area | at most 47,322 um2 | 47,321.3 um2 | F16, 2a16e51 |
 | Setup, routed | 0 ps at SS, TT, FF, both modes | +6.8 ps func SS, +91.3 TT, +130.2 FF; shift +5.60 ns | F16, 2a16e51 |
 | Hold, routed | 0 ps at SS, TT, FF, both modes | +13.9 ps SS, +12.8 TT, +7.7 FF, both modes | F16, 2a16e51 |
 | Clock-pin slew | 60 ps at TT | 52.6 ps | F16, 2a16e51 |
@@ -179,15 +175,16 @@ path through an SRAM, and the power and IR figures, are estimates.
 | Skew | 80 ps over every sink | 43.8 ps SS, 45.8 TT, 50.0 FF | F16, 2a16e51 |
 | Insertion delay | 350 ps from the clk pin | 345.2 ps SS, 281.3 TT, 248.9 FF (release 1.1: 386.0 at SS) | F16, 2a16e51 |
 | SLVT share | at most 28% of cells | 4.59% | F16, 2a16e51 |
-| Routing | no marker, no open | 0 and 0 | F14, 95dfa0a |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on sign-off's sample of windows) | F14, 95dfa0a |
+| Routing | no marker, no open | 0 and 0 (86,480 signal nets) | F16, 2a16e51 |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on sign-off's sample of 98 of 486 windows) | F16, 2a16e51 |
 | Power | at the workload | 71.6 mW, of which 40.3 mW SRAM and 6.9 mW clock (estimate) | F16, 2a16e51 |
-| Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 0.89%, sign-off's figure (estimate) | F16, 2a16e51 |
-| Scan flush | every chain | 16 chains flush (longest 668 flops) | F14, 95dfa0a |
+| Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 0.83% VDD and 0.89% VSS at the workload, so 1.03% and 1.12% at 1.25 times peak; SRAM supply pins at most 0.83% at 1.25 times peak (estimates) | F16, 2a16e51 |
+| Scan flush | every chain | 16 chains flush (longest 668 flops) | F16, 2a16e51 |
 
 The worst setup and hold path of each mode and corner is in
-runs/f14_worst_paths.rst. The power grid with its IR report of run F6 is in
-runs/f6_ir.txt; the grid has not changed since.
+runs/f16_worst_paths.rst. The power grid with its IR report of run F16, the
+drop at the SRAM supply pins and the figures at 1.25 times peak power are in
+runs/f16_ir.txt.
 
 ## Hand-off views
 
@@ -214,8 +211,8 @@ THREADS=8 RECORD=1` from a clean clone of that commit, 124 minutes on 8
 threads (runs/t3_tree_balance.rst), which gives `SIGNOFF PASS` on `jdc` with
 every project script passing, and wrote runs/signoff.csv. Nothing is pending.
 `signoff run signoff/jdc.toml --release` was not run. The hand-off views are
-those that `make handoff` writes from F16's final database; the integration
-notes still carry release 1.1's figures. Later commits on main change only
+those that `make handoff` writes from F16's final database, and the
+integration notes take every table from F16. Later commits on main change only
 records and documents.
 
 ### Release 1.1
@@ -226,8 +223,8 @@ THREADS=8 RECORD=1` from a clean clone of that commit, 143 minutes on 8 threads
 runs/signoff.csv. Every project script passes except check-skew, for the
 insertion delay of clk at SS (386.0 ps against 350), then the one row in
 signoff/pending. `signoff run signoff/jdc.toml --release`, under which nothing
-may be open, was not run while that row stood. The hand-off and its
-integration notes (doc/integration.rst) are those of run F14. The commits after
+may be open, was not run while that row stood. Its hand-off is that of run
+F14, and so were the integration notes up to release 1.2. The commits after
 it up to release 1.2's two tree-stage commits changed only records, documents
 and project scripts that `make signoff` does not run.
 
