@@ -1306,11 +1306,11 @@ The limit is 3% static drop per rail at 1.25 times the peak workload's power,
 SRAM supply pins included. On a fixed grid the drop is linear in current, and
 sign-off measures at the workload's own power, so the limit at that power is 3
 / 1.25 = 2.4%, which is 16.8 mV of the 0.7 V TT supply. The block takes the
-whole 3% as its limit. At 1.25 times the workload it used 1.22% in run F6,
-which leaves 1.78% for the chip's own grid (the integration notes, section
-Power and IR drop). The SRAMs are counted at their stated full-rate figures of
-4, 3 and 2 mW, and the block draws 72.8 mW at the workload, of which 40.3 mW is
-SRAM (run F6, an estimate). Sign-off feeds each bump's pad as three points on
+whole 3% as its limit. At 1.25 times the workload it uses 1.12% on VSS and
+1.03% on VDD in run F16, which leaves 1.88% for the chip's own grid (the
+integration notes, section Power and IR drop). The SRAMs are counted at their
+stated full-rate figures of 4, 3 and 2 mW, and the block draws 71.6 mW at the
+workload, of which 40.3 mW is SRAM (run F16, an estimate). Sign-off feeds each bump's pad as three points on
 every M9 strap of its own net under it.
 
 .. list-table:: Static IR drop at the workload's power (limit 2.4%)
@@ -1333,6 +1333,10 @@ every M9 strap of its own net under it.
      - 0.96% (6.7 mV)
      - 0.98% (6.8 mV)
      - sign-off, run F6
+   * - this grid
+     - 0.83% (5.8 mV)
+     - 0.89% (6.3 mV)
+     - sign-off, run F16
 
 .. list-table:: VDD drop at the worst point by layer (mV, run IR1, estimates)
    :header-rows: 1
@@ -1365,6 +1369,5 @@ figures for this grid come from a scratch session on run F3b's database after
 the post-tree repair, at run F3b's instance power. The same method on the old
 grid read within 0.02 points of sign-off. A global route of that database with
 this grid had no overflow, and the new straps take 6.5% of the routing
-resource. The new grid has not been through a flow run, so there is no sign-off
-IR figure, detailed route or DRC for it yet, and access to the SRAM pins under
-the new M5 straps in the pin channels is untested.
+resource. Every run from F6 on has routed this grid, and sign-off's IR, grid,
+routing and DRC checks pass on it (run F16, runs/f16_ir.txt).

@@ -461,3 +461,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,138 (cells 11,556 + macros 14,582)
      - T3: insertion delay of clk, the branch balance
+   * - F16R
+     - 4632221, F16's build
+     - signoff run signoff/jdc.toml --release on F16's final database: SIGNOFF PASS, 30 checks, record 19 of 19, 23.6 minutes on 8 threads
+     - +6.8 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,138
+     - README, release 1.2

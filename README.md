@@ -210,9 +210,15 @@ Release 1.2 is commit `2a16e51`. Its release run is F16: `make signoff
 THREADS=8 RECORD=1` from a clean clone of that commit, 124 minutes on 8
 threads (runs/t3_tree_balance.rst), which gives `SIGNOFF PASS` on `jdc` with
 every project script passing, and wrote runs/signoff.csv. Nothing is pending.
-`signoff run signoff/jdc.toml --release` was not run. The hand-off views are
-those that `make handoff` writes from F16's final database, and the
-integration notes take every table from F16. Later commits on main change only
+The release bars, `signoff run signoff/jdc.toml --release`, were then run on
+F16's build from a clone of 4632221 (release 1.2 with later records and
+documents only): `SIGNOFF PASS`, 30 checks passed and 4 not applicable
+(frozen, antenna, rebuilt, levels), 23.6 minutes on 8 threads, with the record
+check comparing 19 of 19 figures with runs/signoff.csv. As in every run, DRC
+covered the deck's default sample of 98 of the die's 486 windows. The
+hand-off views are those that `make handoff` writes from F16's final database,
+and the integration notes, the worst paths (runs/f16_worst_paths.rst) and the
+IR report (runs/f16_ir.txt) are F16's. Later commits on main change only
 records and documents.
 
 ### Release 1.1
