@@ -133,6 +133,9 @@ clean-flow:
 # Back end: clock tree, routing, final database, GDS and hand-off views
 include flow/backend.mk
 
+# ECO 1 on release 1.2: spare gates and decap fill
+include flow/eco1.mk
+
 # Project checks that need only the sources
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -141,9 +144,11 @@ four-state: $(FLOW_DIR)/1_synth.v
 	scripts/four_state_reset.sh --rtl
 	scripts/four_state_reset.sh --netlist $(FLOW_DIR)/1_synth.v
 
-# Sign-off's function checks on the RTL and the bench
+# Sign-off's function checks on the RTL and the bench, and the ECO's
+# configuration against the lock
 ci-function:
 	signoff run signoff/jdc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/jdc_eco1.toml --only lock,design -j $(THREADS) --out build/signoff/ci-eco1
 
 # The SDC reading of the repair constraints, in tclsh
 test-flow-procs:
@@ -155,20 +160,27 @@ ci: test-model test-flow-procs ci-function
 	$(MAKE) four-state
 
 # Everything from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks. Every step runs even when an earlier one fails, and the
-# target fails at the end if any did; each step's exit code and time go to
-# build/signoff-steps.txt. RECORD=1 writes runs/signoff.csv from the run.
-SIGNOFF_STEPS := check-skew scan-flush four-state vt-share check-floorplan check-handoff
+# project's own checks, first of release 1.2 and then of its ECO. Every step
+# runs even when an earlier one fails, and the target fails at the end if any
+# did; each step's exit code and time go to build/signoff-steps.txt. RECORD=1
+# writes runs/signoff.csv from both runs.
+SIGNOFF_STEPS := check-skew scan-flush four-state vt-share check-floorplan check-handoff \
+  eco1-build eco1-check-skew eco1-scan-flush eco1-four-state eco1-vt-share eco1-check-floorplan \
+  eco1-check-handoff eco1-figures
 signoff: gds handoff
 	@: > build/signoff-steps.txt; status=0; \
-	start=$$(date +%s); signoff run signoff/jdc.toml -j $(THREADS) $(if $(RECORD),--record); rc=$$?; \
-	echo "signoff-run $$rc $$(( $$(date +%s) - start )) s" >> build/signoff-steps.txt; [ $$rc -eq 0 ] || status=1; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); $(MAKE) $$step; rc=$$?; \
+	for step in signoff-run $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  case $$step in \
+	    signoff-run) signoff run signoff/jdc.toml -j $(THREADS) $(if $(RECORD),--record) ;; \
+	    eco1-build) $(MAKE) eco1-gds eco1-handoff && \
+	      signoff run signoff/jdc_eco1.toml -j $(THREADS) $(if $(RECORD),--record) ;; \
+	    *) $(MAKE) $$step ;; \
+	  esac; rc=$$?; \
 	  echo "$$step $$rc $$(( $$(date +%s) - start )) s" >> build/signoff-steps.txt; [ $$rc -eq 0 ] || status=1; \
 	done; \
 	cat build/signoff-steps.txt; exit $$status
 
-# The [power] sources table of signoff/jdc.toml, from the floorplan's M9 straps
+# The [power] sources table of signoff/jdc.common.toml, from the floorplan's M9 straps
 power-sources: $(FLOW_DIR)/2_floorplan.odb
 	set -o pipefail; POWER_DB=$< $(OPENROAD) scripts/power_sources.tcl | sed -n '/^# [0-9]/,$$p'

@@ -168,3 +168,86 @@ where a budget is narrow but not yet broken.
      - The reference buffer sends a copy of the swath's last line after it,
        stated in the interface specification.
      - ``enable``
+
+Spare gates and decap fill
+==========================
+
+The plan for release 1.3 (specification, Spare gates and decap fill) was read
+against the requirements by a reviewer with no part in it, who worked each case
+on release 1.2's routed database before fill. The fixes are in the plan and in
+``flow/scripts/eco1_1_spares.tcl`` and ``eco1_2_fill.tcl``. Severity
+``serious`` here means that the ECO would break sign-off or leave spares that
+a fix cannot use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - Free sites alone do not make a pin reachable. With release 1.2's wires
+       fixed, 12 of 3,774 spare pins had every M2 track over their M1 taken
+       (an SDFHx1 D pin at 27.972, 32.130 among them), so their tie net would
+       stay open or move a net of release 1.2, and a fix could not reach them.
+     - serious
+     - A place is taken only if every signal pin of the cell has an M2 track
+       over its M1 where a V1 landing clears release 1.2's M2 by M2's spacing.
+     - sign-off frozen (nets rerouted) and routing (no open) on the ECO's runs
+   * - 22
+     - Cells placed one at a time can land on both sides of a narrow macro:
+       a target at the line delay's centre split its group 13 um apart across
+       the macro, which blocks M1 to M4.
+     - risk
+     - No cell of a group may lie across a macro from the group's tie cell.
+     - ``make eco1-figures`` (each tie net reaches only its own group)
+   * - 23
+     - The grid's origin was not stated, and the claim of 14 um from any cell
+       to a group depends on it (17.7 um with targets at tile corners).
+     - minor
+     - Targets at tile centres. The largest distance from a standard cell to a
+       group is measured and printed.
+     - ``make eco1-figures``
+   * - 24
+     - A fix in the register file that uses the spare flip-flop on the
+       nearest clk leaf gets the wrong clock (reg_clk), and a flip-flop 37 um
+       from its leaf adds 6 to 7 fF, not 0.5.
+     - minor
+     - The plan names the fixed logic's own clock and gate, the wire load, and
+       a new check of the clock balance and slew after such a fix.
+     - specification, Spare groups
+   * - 25
+     - One extra group for a tile with 40 control flip-flops gave seven extra
+       groups, all in the register file. No ingress or shift-map tile
+       reached 40.
+     - minor
+     - One more group for every 15 control flip-flops of a tile, at most three.
+     - run log of the spare stage
+   * - 26
+     - Targets inside ring SRAMs were pulled into the pin channels, which
+       collected 22% of all groups among the SRAM pins and the clock root.
+     - minor
+     - A target inside a macro is dropped.
+     - run log of the spare stage
+   * - 27
+     - No tie-high in a group, so a fix needing a constant 1 spends the only
+       inverter.
+     - minor
+     - Each group holds a TIEHIx1 with its output open.
+     - ``make eco1-figures``
+   * - 28
+     - Widest-first decap fill leaves sites uncovered (an 8-site gap gets a
+       DECAPx2 and two fillers): 976,642 of 1,053,631 sites against 1,006,680
+       for the best cover.
+     - minor
+     - Each gap takes the set of decap widths that covers the most sites.
+     - ``make eco1-figures`` (decap share of the fill)
+   * - 29
+     - The spare scan flip-flop is off every chain, so a fix that uses it adds
+       a register without scan.
+     - minor
+     - The plan says how a fix stitches it, or records the register left out.
+     - specification, Spare groups

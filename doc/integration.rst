@@ -635,6 +635,67 @@ database, and the chip's test program must take it from ``jdc.v``, as the scan
 flush does. In run F16 the scan flush of the final netlist passed on all 16
 chains.
 
+Spare gates and decap (release 1.3)
+===================================
+
+Release 1.3 is release 1.2 with spare gate groups and decap cells added by an
+ECO, so every cell, wire, pin and timing figure of release 1.2 stays as it
+was. What the chip receives in addition is listed here (run F17, commit
+F17_COMMIT). The ECO's hand-off views are in ``build/eco1/flow/handoff/``,
+with the same names as release 1.2's, and take their place.
+
+.. list-table:: Added by release 1.3
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - spare groups
+     - F17_GROUPS groups, each a TIELOx1 driving every input of the group,
+       and TIEHIx1, INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AO22x1,
+       OA21x2, XOR2x2 and SDFHx1, all LVT, with every output open
+   * - spare cells
+     - F17_SPARES, named ``spare_NNN_FUNCTION`` (for example
+       ``spare_042_nand2``), on tie nets ``spare_NNN_tie``
+   * - reach
+     - every standard cell lies within F17_COVER um of a group's centre
+   * - decap cells
+     - F17_DECAPS, named ``DECAP_ROW_SITE``, F17_DECAP_AREA um2 in all
+   * - decap capacitance
+     - F17_DECAP_PF pF at TT, F17_DECAP_DENSITY fF per um2 of the core, from
+       the specification's table of each cell's capacitance (an estimate by
+       circuit simulation of the kit's cell netlists)
+
+The spare cells appear in both netlists, and the decap cells only in
+``jdc_physical.v``, like the fillers, since they have no logic. Each spare
+input is joined to its tie net by one V1 via on its M1 pin, and the placement
+made sure that every spare pin, output included, has a free M2 track above
+it.
+
+A metal-only fix is made on all sixteen copies at once, since they are one
+cell of the chip's GDS. It uses spares of the groups nearest the logic it
+changes, as follows.
+
+1. For each spare input that the fix uses, remove the V1 via that joins the
+   pin to its tie net. The rest of the tie net stays connected.
+2. Route the new connections to the spare's pins on M2 and above, cutting
+   and rerouting the block's own nets where the fix changes them. The cells,
+   their M1 and the decap and filler cells do not move.
+3. For the spare flip-flop, connect its clock pin to a leaf net of the clock
+   and clock gate of the logic it joins (clk or reg_clk), then check the clock
+   balance and the clock-pin slew again, and either stitch it into a scan
+   chain or record that it is left out (specification, Spare groups).
+4. Sign off the fix with ``signoff/jdc_eco1.toml`` in a copy of its own, with
+   the release's database as the frozen start and the used spares under
+   ``except``, and give the chip new views.
+
+The decaps add about F17_DECAP_PF pF between VDD and VSS across the core. For
+comparison, the block's logic and clock switch about 56 pF each cycle at the
+workload (31.3 mW of non-SRAM power at 0.7 V and 1.125 GHz, run F16, an
+estimate), so the local charge reservoir now holds about F17_DECAP_RATIO times
+the switched charge. The static IR figures of release 1.2 (Power and IR drop)
+do not change, since the decaps draw no static current beyond their leakage.
+
 Open items
 ==========
 

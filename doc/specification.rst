@@ -1371,3 +1371,211 @@ grid read within 0.02 points of sign-off. A global route of that database with
 this grid had no overflow, and the new straps take 6.5% of the routing
 resource. Every run from F6 on has routed this grid, and sign-off's IR, grid,
 routing and DRC checks pass on it (run F16, runs/f16_ir.txt).
+
+Spare gates and decap fill
+==========================
+
+Every channel is one copy of the same hardened block, so a logic fix found
+after tape-out must be made in metal on all sixteen copies at once. Release 1.3
+therefore adds spare gates and decoupling capacitors to release 1.2's routed
+database as an engineering change order (ECO). Release 1.2's RTL, constraints
+and flow are not touched, so ``make`` still builds its database, and the ECO
+is a stage of its own (settings in ``flow/eco1.mk``) that starts from that
+database before fill. No cell of release 1.2 moves, resizes or is removed,
+and only the new tie nets are routed.
+
+Spare groups
+------------
+
+A metal fix most often adds a term to a control equation, inverts or delays a
+signal, or adds a register stage or a sticky bit. The logic that such fixes
+touch is the framing in the pixel ingress, the register file and register
+port, and the shift-map and enable control, so the groups cover the whole core
+and lie denser where these flip-flops are. Each group holds the cells below,
+all LVT, the block's main flavour.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Sites
+     - Use in a metal fix
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 3
+     - ties every input of the group low
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 3
+     - a constant 1, so the inverter stays free
+   * - ``INVx2_ASAP7_75t_L``
+     - 4
+     - inverted polarity, or the select of a 2:1 multiplexer
+   * - ``BUFx2_ASAP7_75t_L``
+     - 5
+     - hold delay, or a repeater on a rerouted net
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 6, 6
+     - qualifying and masking terms
+   * - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 6, 6
+     - the same, without an extra inverter
+   * - ``AO22x1_ASAP7_75t_L``
+     - 9
+     - a 2:1 multiplexer with the inverter, since the library has none
+   * - ``OA21x2_ASAP7_75t_L``
+     - 7
+     - a qualified set or clear
+   * - ``XOR2x2_ASAP7_75t_L``
+     - 11
+     - a polarity or parity fix
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 25
+     - a register stage or a sticky bit
+
+Each group gets its own TIELO cell, which drives the group's 23 inputs and
+nothing else, so no tie net leaves its group, and a fix that uses one gate
+cuts one V1 via of a short tie net. The tie cell has no capacitance limit in
+the library, and the design already has nets of this fanout. Every spare output
+is left open, because an unloaded output is harmless and tying it would only
+add a net to cut. The new cells' supply pins join VDD and VSS by the
+database's global connection rules, through the rails they abut.
+
+The spare scan flip-flop has its clock, data, scan input and scan enable tied
+low, so timing sees an unclocked register with no load. A trial with one such
+flip-flop on release 1.2's database passed sign-off's constrained, structure
+and equivalence checks, so the flip-flop is kept. A fix that uses it connects
+its clock pin to a leaf net of the fixed logic's own clock (clk or reg_clk) and
+clock gate, not just the nearest leaf, because the register file runs on
+reg_clk and 21 gated branches run on clk. The clock pin adds 0.46 to 0.49 fF
+and the wire about 0.16 fF per um, so a flip-flop 30 um from its leaf adds
+about 5 fF, and the clock balance and the clock-pin slew must be checked
+again. The flip-flop is not on a scan chain. A fix either stitches it (scan
+enable to ``scan_en``, scan input from the output of a chain flip-flop nearby,
+its output to that flip-flop's old successor) or leaves one register out of
+scan, which is then recorded with the fix.
+
+Placement
+---------
+
+The groups are placed by ``flow/scripts/eco1_1_spares.tcl`` as follows.
+
+- Targets lie at the centre of every 20 um tile of the core (setting
+  ``SPARE_PITCH_UM``). A centre inside a macro is dropped, since the rows of a
+  pin channel must not collect the groups of the macros around them.
+- A tile gets one more target for every 15 control flip-flops that it holds
+  (``SPARE_CONTROL_FLOPS``), at most three (``SPARE_CONTROL_MAX``), at their
+  centroid. The control flip-flops are those of the pixel ingress, register
+  port, registers, shift map, reference port and the reset synchronizers
+  (``SPARE_CONTROL``).
+- Each cell of a group takes the free place nearest its target, within 10 um
+  (``SPARE_RADIUS_UM``), that leaves one empty site on both sides. A new cell
+  then never abuts a cell of release 1.2. Sites under routing's M1 count as
+  taken.
+- The tie cell goes first. No other cell of the group may lie across a macro
+  from it, so a tie net never has to cross a macro.
+- Every signal pin of a new cell, outputs included, must have an M2 track over
+  its M1 on which a V1 landing clears release 1.2's M2 by M2's spacing. The tie
+  net, and later a metal fix, can then reach every pin without moving a wire
+  of release 1.2. A place that fails this is skipped for the next one.
+- A target whose group does not fit within the radius gets no group.
+
+The tie nets are routed with every other signal net held as a special net, so
+the router treats release 1.2's wires as fixed shapes and cannot rip them up.
+The held nets keep their wires and are plain nets again afterwards.
+
+.. list-table:: Spare count (run log and ``make eco1-figures``)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - free sites in release 1.2's routed rows
+     - 1,053,631 in 58,573 runs (15,360 um2)
+   * - runs of 60 sites or more
+     - 2,556
+   * - targets on the grid and for control flip-flops
+     - SPARE_TARGETS
+   * - groups placed
+     - SPARE_GROUPS
+   * - spare cells
+     - SPARE_GATES, SPARE_PERCENT of the 71,835 cells after synthesis
+   * - farthest spare cell from its target
+     - SPARE_FARTHEST um
+   * - farthest standard cell from a group
+     - SPARE_COVER um
+
+Decap fill
+----------
+
+The gaps left after the spares are filled by ``flow/scripts/eco1_2_fill.tcl``
+with decap cells (DECAPx10, x6, x4, x2 and x1, 22, 14, 10, 6 and 4 sites) and
+plain fillers. In each gap the decaps are the set of widths that covers the
+most sites, wider cells first where two sets cover as many, so that an 8-site
+gap takes two DECAPx1 rather than a DECAPx2 and two fillers. The rest of the
+gap takes fillers. A gap takes the implant of the cell on its left (on its
+right at a row's start), as release 1.2's fillers do, so decaps come in all
+three flavours. A decap has M1 shapes of its own, at least 40 nm inside its
+outline, so a site that routing's M1 reaches, after M1's spacing and that
+inset, takes a filler instead. Release 1.2 has no M1 wire in a gap, so this
+rule places no filler in practice, and it stays as a guard.
+
+The decap capacitance is not in the Liberty views, so it was computed by
+circuit simulation (``scripts/decap_capacitance.py``).
+
+.. list-table:: Decap cells, LVT (SLVT and RVT within 1.5%)
+   :header-rows: 1
+   :widths: 22 12 14 13 13 13 13
+
+   * - Cell
+     - Sites
+     - Area (um2)
+     - TT (fF)
+     - SS (fF)
+     - FF (fF)
+     - TT (fF/um2)
+   * - ``DECAPx1``
+     - 4
+     - 0.058
+     - 0.566
+     - 0.495
+     - 0.668
+     - 9.7
+   * - ``DECAPx2``
+     - 6
+     - 0.087
+     - 1.146
+     - 1.004
+     - 1.350
+     - 13.1
+   * - ``DECAPx4``
+     - 10
+     - 0.146
+     - 2.215
+     - 1.931
+     - 2.624
+     - 15.2
+   * - ``DECAPx6``
+     - 14
+     - 0.204
+     - 3.284
+     - 2.858
+     - 3.897
+     - 16.1
+   * - ``DECAPx10``
+     - 22
+     - 0.321
+     - 5.420
+     - 4.709
+     - 6.441
+     - 16.9
+
+The figures are AC analyses in ngspice at 1 MHz (flat within 1% from 100 kHz
+to 100 MHz) of the kit's extracted cell netlists, with the kit's BSIM-CMG model
+compiled by OpenVAF. TT is 0.7 V at 25 C, SS 0.63 V at 100 C and FF 0.77 V at
+0 C. The kit's netlists are extracted at typical only, so SS and FF use the
+typical wiring capacitance. The extracted netlist gives about 40% more than
+the devices alone (0.566 against 0.402 fF for DECAPx1), because the cell's own
+wiring between its gate nets and the rails counts as decap too. The block's
+figure below uses the TT column and the flavour of each placed cell.
+
+DECAP_FIGURES

@@ -58,8 +58,11 @@ set cell_area 0.0
 set macro_area 0.0
 set plain_flops 0
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fill and decap cells take no part in utilization
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -67,7 +70,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
   if {[string match DFFHQN* [$master getName]]} { incr plain_flops }
-  if {[string match SDFH* [$master getName]]} { lappend scan_flops $inst }
+  # an ECO's spare flops stay off the chains, their inputs tied low
+  if {[string match SDFH* [$master getName]] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* [$master getName]]} {
+    lappend scan_flops $inst
+  }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set target [expr {100.0 * $::env(CORE_UTILIZATION)}]
@@ -84,7 +92,7 @@ if {$stage ne "floorplan"} {
 if {[llength $scan_flops] && $plain_flops} {
   fail "$plain_flops flops were not swapped to scan flops"
 }
-note "scan flops [llength $scan_flops], plain flops $plain_flops"
+note "scan flops [llength $scan_flops], plain flops $plain_flops, spare scan flops $spare_flops"
 
 # Macros by kind, west to east
 proc macros_of {master} {

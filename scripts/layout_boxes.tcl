@@ -13,8 +13,14 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    set kind spare
+  } elseif {[$master isBlock]} {
     set kind macro
+  } elseif {[string match DECAP* $name]} {
+    set kind decap
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    continue
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set kind tap
   } elseif {[string match SDF* $name] || [string match DFF* $name]} {
@@ -28,6 +34,25 @@ foreach inst [$block getInsts] {
   }
   box $kind [$inst getBBox]
 }
+
+# Each spare group also gets a 3 um marker around its cells, since a group is
+# too small to see at the scale of the die
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
+  set rect [$inst getBBox]
+  dict lappend groups $group [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+dict for {group rects} $groups {
+  set x0 [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 3}]]
+  set margin [expr {1.5 * $dbu}]
+  puts $out [format "spare_group %.3f %.3f %.3f %.3f" [expr {($x0 - $margin) / $dbu}] [expr {($y0 - $margin) / $dbu}] \
+    [expr {($x1 + $margin) / $dbu}] [expr {($y1 + $margin) / $dbu}]]
+}
+
 foreach blockage [$block getBlockages] {
   box channel [$blockage getBBox]
 }

@@ -1,6 +1,6 @@
 # Power sources for sign-off's IR check: the chip's bumps over the block, each
 # bump's landing pad as points on the M9 straps of its own net under the pad.
-# Prints the [power] table of signoff/jdc.toml.
+# Prints the [power] table of signoff/jdc.common.toml.
 foreach name {POWER_DB BUMP_PITCH BUMP_PAD} {
   if {![info exists ::env($name)]} { error "$name is not set" }
 }

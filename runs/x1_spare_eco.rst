@@ -1,0 +1,107 @@
+==========================================
+X1 to X9: spare gates and decap as an ECO
+==========================================
+
+Release 1.3 adds spare groups and decap fill to release 1.2's routed database
+before fill (``build/flow/5_3_eco.odb`` of run F16, whose build was copied for
+these trials) without moving any of its cells or wires. The trials below found
+how to place the spares, how to route only their tie nets, and how to fill the
+gaps. Each ran the ECO stage on 8 threads from that same database. The plan
+and its review are in the specification (Spare gates and decap fill) and the
+design review (findings 21 to 29).
+
+Routing only the tie nets
+=========================
+
+The detailed router has no option to route a list of nets. The question was
+how to keep its hands off the 86,480 routed nets of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Run
+     - Set-up
+     - Result
+   * - X1
+     - incremental global route for the tie nets, then ``detailed_route`` on
+       the whole routed database
+     - Stopped. The first pass worked over the whole die in 8 minutes and
+       left 196 violations (``[INFO DRT-0199] Number of violations = 196``),
+       and the second went at the same pace. The router may rip up any net
+       near a violation, so the nets it would reroute are not bounded.
+   * - X2
+     - every other signal net marked special for the route
+     - Stopped at once: ``[ERROR DRT-0218] Guide is not connected to design
+       for net _064602_``, once for each held net's global-route guides.
+   * - X3
+     - X2 with the held nets' guides cleared
+     - Routed the 112 tie nets clean in 1.5 minutes, then crashed while
+       writing the result (``Signal 11``, in ``dbITerm::setAccessPoint`` from
+       ``io::Writer::updateDbAccessPoints``). The new cells had no pin access
+       and the old ones kept release 1.2's.
+   * - X4
+     - X3 with every cell's pin access cleared before the route
+     - Wrote its result, but every held net had lost its wires: extraction
+       found 5,021 segments where release 1.2 has 778,973, and hold at FF
+       read -36.3 ps.
+   * - X5
+     - X4 with each held net's wire copied before the route and attached
+       again after it
+     - Extraction 778,973 segments, setup +6.8 ps at SS and hold +7.7 ps at
+       FF in the final stage's report, as in F16.
+   * - X6
+     - X5 with the review's fixes (pin reach on M2, groups kept on one side
+       of a macro, control groups by count, tie-high, decap cover)
+     - Sign-off: frozen passed (cells added only, clock tree and logic
+       changed by the 112 spare flip-flops under ``except``), but routing
+       found 4,038 violations (2,985 shorts) and LVS 109 shorts. The router
+       had taken the held nets' plain wires for no obstacle and laid the tie
+       nets across them.
+   * - X8
+     - X7 with each held net's shapes written as special wires for the
+       route, and removed after it
+     - Stopped after 7 passes. 346 violations after the first pass, 27 after
+       the third, and 24 left in the slow passes that followed.
+   * - X9
+     - X8 with 6 passes, after which a group whose tie net is still in
+       violation is removed with its cells
+     - RESULT_X9
+
+Placement of the groups
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Run
+     - Targets
+     - Result
+   * - X1 to X5
+     - 20 um grid with the first target at the core's corner tile centre,
+       one more group in each tile with 40 control flip-flops
+     - 124 targets, 112 groups, 12 targets without rows near them; at most
+       9.0 um from target to cell
+   * - X6
+     - targets inside macros dropped, one more group for every 15 control
+       flip-flops of a tile (at most 3), pins reachable on M2, no group across
+       a macro
+     - 112 targets (82 in tiles, 30 for control), 112 groups of 11, 5.1 um at
+       most from target to cell; but a standard cell lay 39.1 um from every
+       group (``make eco1-figures``), since a tile whose centre fell in a
+       macro lost its group
+   * - X7 on
+     - the target of a tile at the centroid of its standard-cell rows, where
+       they cover a tenth of the tile
+     - 135 targets (105 in tiles, 30 for control, 21 tiles with too few rows),
+       135 groups, 1,485 spare cells
+
+Decap fill
+==========
+
+With widest-first fill (X1 to X5) and with the best cover of each gap (X6 on)
+the decap counts were 88,170 and 88,132 cells. In X6 the decaps took 95.3% of
+the fill area (14,501.5 um2, 224.4 pF at TT by the specification's table), and
+fillers the rest (711.8 um2). No site was left to a filler for M1 wiring,
+since release 1.2 has no M1 wire in a gap.

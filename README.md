@@ -16,6 +16,15 @@ the south edge west of centre, the line delay in the southeast.
 
 ## Status
 
+**Release 1.3** is commit `F17_COMMIT`: release 1.2 with spare gate groups and
+decap fill added by an ECO on release 1.2's routed database, which nothing of
+release 1.2 moves (specification, Spare gates and decap fill). Run F17, one
+`make signoff THREADS=8 RECORD=1` from a clean clone, rebuilds release 1.2,
+signs it off, runs the ECO and signs that off with its own configuration
+(signoff/jdc_eco1.toml, the same limits and a `[frozen]` table), and runs the
+project scripts on both databases: F17_VERDICT. The release 1.3 section below
+gives the figures.
+
 **Release 1.2** is commit `2a16e51`. Run F16, `make signoff THREADS=8
 RECORD=1` from a clean clone of that commit, gives **`SIGNOFF PASS`** on
 `jdc`: all 29 applicable checks pass (setup +6.8 ps at SS, hold +7.7 ps at
@@ -203,6 +212,30 @@ doc/integration.rst.
 | constraints of each mode | jdc_func.sdc, jdc_shift.sdc |
 
 ## Releases
+
+### Release 1.3
+
+Release 1.3 is commit `F17_COMMIT`. Its release run is F17 (runs/x1_spare_eco.rst,
+section F17), F17_RUN_TEXT
+
+What release 1.3 adds, as an ECO on release 1.2's routed database before fill
+(`make eco1`, build/eco1/flow/):
+
+- F17_GROUPS spare groups at targets on a 20 um grid and near the control
+  flip-flops, each a TIELO cell tying every input of TIEHI, INV, BUF, NAND2,
+  NOR2, AND2, OR2, AO22, OA21, XOR2 and an unclocked SDFH scan flip-flop, all
+  outputs open; every spare pin has a free M2 track above it, and no cell
+  of a group lies across a macro from its tie cell
+- the tie nets routed with every net of release 1.2 held as fixed special
+  wiring, so no wire of release 1.2 moves; a group whose tie net the router
+  could not route clean is removed and tried again elsewhere
+- decap cells in every gap (the set of widths that covers most sites, in the
+  flavour of the cell on the left), fillers in the rest
+- signoff/jdc_eco1.toml with `[frozen]` (start build/flow/5_3_eco.odb; ports,
+  pins, pin order, outline, placement, clock tree and logic kept, spares
+  excepted) and goals of 0 cells moved and removed and no rerouted net beyond
+  the tie nets; `make eco1-figures` holds the spare count, the reach and the
+  decap capacitance to the plan
 
 ### Release 1.2
 
