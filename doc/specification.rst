@@ -1473,15 +1473,21 @@ The groups are placed by ``flow/scripts/eco1_1_spares.tcl`` as follows.
   taken.
 - The tie cell goes first. No other cell of the group may lie across a macro
   from it, so a tie net never has to cross a macro.
-- Every signal pin of a new cell, outputs included, must have an M2 track over
-  its M1 on which a V1 landing clears release 1.2's M2 by M2's spacing. The tie
-  net, and later a metal fix, can then reach every pin without moving a wire
-  of release 1.2. A place that fails this is skipped for the next one.
+- The cell's own M2 (the scan flip-flop has pins and wiring on M2) must clear
+  release 1.2's M2 by M2's spacing, and every other signal pin, outputs
+  included, must have an M2 track over its M1 on which a V1 landing clears
+  release 1.2's M2. The tie net, and later a metal fix, can then reach every
+  pin without moving a wire of release 1.2. A place that fails this is skipped
+  for the next one.
 - A target whose group does not fit within the radius gets no group.
 
-The tie nets are routed with every other signal net held as a special net, so
-the router treats release 1.2's wires as fixed shapes and cannot rip them up.
-The held nets keep their wires and are plain nets again afterwards.
+The tie nets are routed with every other signal net held as a special net
+whose shapes are special wires, so the router keeps its spacing to release
+1.2's wires as to the power grid and cannot rip them up. The held nets keep
+their wires and are plain nets again afterwards. A group whose tie net is
+still in violation after six passes of the router is removed with its cells,
+and its target has no group. A second round that placed such groups
+elsewhere crashed the router, so there is one round (runs/x1_spare_eco.rst).
 
 .. list-table:: Spare count (run log and ``make eco1-figures``)
    :header-rows: 1

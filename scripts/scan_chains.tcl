@@ -19,6 +19,12 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
 }
 close $report
 
-set scan_flops [scan_flop_count $block]
+# an ECO's spare flip-flops stay off the chains, their inputs tied low
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} { incr spares }
+}
+set scan_flops [expr {[scan_flop_count $block] - $spares}]
 if {$total != $scan_flops} { error "chains hold $total flops of $scan_flops" }
+if {$spares} { puts "scan chains: $spares spare flip-flops left out" }
 puts "scan chains traced: $total flops in $::env(SCAN_CHAINS) chains"

@@ -159,6 +159,15 @@ Open (signoff/pending is empty; these are listed here):
   doc/verification.rst
 - DRC ran on sign-off's default sample of 98 of the die's 486 windows, not on
   the whole die
+- the four-state reset bench fails on the final netlists, release 1.2's (F16)
+  and the ECO's, at every cycle: it counts scan_out[0] as a control output,
+  which the RTL ties low but a stitched netlist drives from chain 0's last
+  flip-flop, unreset in func mode. The release's four-state step runs on the
+  RTL and the synthesized netlist, which the ECO does not change, and both
+  pass; the bench was not changed
+- spare groups whose tie net the router could not route clean around release
+  1.2's wires were removed (ECO rounds, runs/x1_spare_eco.rst), so some tiles
+  keep fewer groups than the plan's targets
 
 ## Targets and results
 
