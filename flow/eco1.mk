@@ -56,7 +56,7 @@ $(ECO_DIR)/1_spares.odb: $(ECO_DIR)/1_spares.hash
 
 # Decap and filler cells; the name is the one that the final stage reads
 $(ECO_DIR)/5_route.hash: FORCE $(ECO_DIR)/1_spares.odb
-	$(call eco_hash,$(ECO_DIR)/1_spares.odb $(LOAD) flow/scripts/eco1_2_fill.tcl flow/scripts/eco1_procs.tcl,DECAP_CELLS FILL_CELLS)
+	$(call eco_hash,$(ECO_DIR)/1_spares.odb $(LOAD) flow/scripts/eco1_2_fill.tcl flow/scripts/eco1_procs.tcl,DECAP_CELLS FILL_CELLS SIGNAL_LAYERS TRUNK_LAYERS)
 
 $(ECO_DIR)/5_route.odb: $(ECO_DIR)/5_route.hash
 	$(call eco_openroad,flow/scripts/eco1_2_fill.tcl,eco1_2_fill)

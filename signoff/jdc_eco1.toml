@@ -29,8 +29,9 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# One tie net a group: each group adds 12 cells (its tie cell and 11 spares)
+# One tie net a group. A group has 12 cells, of which the frozen check
+# counts 11 in cells_added (106 groups gave 1,166 in run X11).
 [[goal]]
 figure = "nets_beyond_tie_nets"
-value = "nets_rerouted - cells_added / 12"
+value = "nets_rerouted - cells_added / 11"
 max = 0

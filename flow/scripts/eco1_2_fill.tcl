@@ -5,6 +5,38 @@ source flow/scripts/load.tcl
 source flow/scripts/eco1_procs.tcl
 read_db $flow_dir/1_spares.odb
 set block [ord::get_db_block]
+
+# The router's own checker on the tie wiring, now that every net is plain.
+# It keeps the corner and end-of-line rules against release 1.2's wires,
+# which the tie route did not see on special wires (run X11: 34 markers on
+# tie nets), so a group that a marker names is removed with its cells.
+# Markers that name no spare stand on release 1.2's wiring alone and are
+# counted, not acted on.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
+set drc_report $report_dir/eco1_2_tie_drc.rpt
+file delete $drc_report
+drt::check_drc -output_file $drc_report
+if {![file exists $drc_report]} { error "no report from the router's checker" }
+set handle [open $drc_report]
+set removed [dict create]
+set others 0
+foreach line [split [read $handle] \n] {
+  if {![string match *srcs:* $line]} continue
+  set found [regexp -all -inline {spare_(\d+)_} $line]
+  if {![llength $found]} {
+    incr others
+    continue
+  }
+  foreach {match group} $found { dict set removed $group 1 }
+}
+close $handle
+foreach group [lsort [dict keys $removed]] {
+  foreach inst [$block getInsts] {
+    if {[string match spare_${group}_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  odb::dbNet_destroy [$block findNet spare_${group}_tie]
+}
+puts "Spares: [dict size $removed] groups removed for markers of the router's checker ([lsort [dict keys $removed]]); $others markers name no spare"
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_origin [[$block getCoreArea] xMin]
