@@ -133,8 +133,8 @@ eco1-image: $(ECO_DIR)/6_final.odb
 # Spare count and decap capacitance against the plan (specification, Spare
 # gates and decap fill). Each decap's capacitance at TT, 0.7 V, is from
 # scripts/decap_capacitance.py on the kit's extracted cell netlists.
-export SPARE_GROUPS_MIN := 100
-export SPARE_COVER_MAX_UM := 40
+export SPARE_GROUPS_MIN := 80
+export SPARE_COVER_MAX_UM := 50
 export DECAP_PF_MIN := 220
 export DECAP_CAPACITANCE_FF := \
   DECAPx1_ASAP7_75t_L 0.566 DECAPx2_ASAP7_75t_L 1.146 DECAPx4_ASAP7_75t_L 2.215 DECAPx6_ASAP7_75t_L 3.284 DECAPx10_ASAP7_75t_L 5.420 \

@@ -1,6 +1,6 @@
-==========================================
-X1 to X9: spare gates and decap as an ECO
-==========================================
+===========================================
+X1 to X12: spare gates and decap as an ECO
+===========================================
 
 Release 1.3 adds spare groups and decap fill to release 1.2's routed database
 before fill (``build/flow/5_3_eco.odb`` of run F16, whose build was copied for
@@ -66,7 +66,42 @@ how to keep its hands off the 86,480 routed nets of release 1.2.
    * - X9
      - X8 with 6 passes, after which a group whose tie net is still in
        violation is removed with its cells
-     - RESULT_X9
+     - 20 of 135 groups removed. Sign-off (frozen, placement, routing, DRC,
+       LVS): frozen passed with 1,265 cells added, none moved or removed and
+       115 nets rerouted, the 115 tie nets. LVS found 113 shorts (``net20084
+       to the inside of spare_048_sdfh``): the scan flip-flop has pins and
+       wiring on M2, which the placement had not checked against release
+       1.2's M2. Routing and DRC found corner-spacing and end-of-line markers
+       between tie nets and held nets (M2.S.6, M3.S.6).
+   * - X10
+     - X9 with the spare cells' own M2 held clear of release 1.2's M2, and a
+       second round that places the removed groups elsewhere
+     - Round 1: 119 groups placed, 16 targets without room, 13 removed. The
+       second round stopped first on ``check_placement`` (the held nets'
+       special wires read as blocked layers over 10,214 cells), and with that
+       check moved after the last route it crashed the router (``Signal 11``
+       in ``FlexDR::guideTilesFlow``). The flow keeps one round.
+   * - X11
+     - X10 with one round
+     - 106 groups (1,272 cells). Sign-off: LVS and frozen passed (1,166 cells
+       added, 106 nets rerouted, no cell moved or removed). Routing still had
+       corner-spacing and end-of-line markers on M2 and M3 between tie nets
+       and held nets (13, 3 and 18 of the first rules), and DRC 6 M2.S.6 and
+       1 M3.S.6 markers: the router does not hold special wires to those
+       rules. The goal on rerouted nets assumed 12 cells a group in
+       ``cells_added`` and failed at 8.8; the frozen check counts 11.
+   * - X12
+     - X11 with the router's own checker (``drt::check_drc``) run on the tie
+       wiring in the fill stage, once every net is plain again, and every
+       group that a marker names removed
+     - RESULT_X12
+
+The checker on the database of X11 gave 409 markers, 34 of them on tie nets
+or spare cells. The other 375 name only nets of release 1.2. The same checker
+on F16's routed database before fill gave 375 markers, the same count, while
+sign-off's routing check passes that database, so they are the checker's own
+reading of release 1.2 (many at the clock trunk's non-default rule), and the
+stage counts them without acting on them.
 
 Placement of the groups
 =======================
