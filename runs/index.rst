@@ -471,3 +471,23 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,138
      - README, release 1.2
+   * - X1 to X12
+     - cdc9a90 to cb093bc, F16's build
+     - ECO trials of spare groups and decap fill on F16's routed database before fill: routing only the tie nets, pin reach, the scan flip-flop's M2, the router's checker
+     - +6.7 (flow report, X12)
+     - 0
+     - +7.7 (flow report, FF, X12)
+     -
+     - 0 (sign-off, X12)
+     -
+     - X1: spare gates and decap as an ECO
+   * - F17
+     - bbfd37d then cb093bc, clean clone
+     - make gds handoff at bbfd37d, then make signoff RECORD=1 at cb093bc: release run of release 1.3 (release 1.2 rebuilt and signed off, then the ECO)
+     - F17_WNS
+     - 0
+     - F17_HOLD
+     - 0
+     - 0 (sign-off)
+     - F17_AREA
+     - X1: spare gates and decap as an ECO, section F17

@@ -94,7 +94,13 @@ how to keep its hands off the 86,480 routed nets of release 1.2.
      - X11 with the router's own checker (``drt::check_drc``) run on the tie
        wiring in the fill stage, once every net is plain again, and every
        group that a marker names removed
-     - RESULT_X12
+     - 19 more groups removed (87 left, 957 spare cells). Sign-off
+       (frozen, LVS, routing, DRC): all pass, with 957 cells added, none
+       moved or removed, and 87 nets rerouted, the 87 tie nets
+       (``nets_beyond_tie_nets`` 0). Every standard cell lies within 44.7 um
+       of a group, and the decaps give 225.0 pF (``make eco1-figures``). The
+       flow's own final report reads setup +6.7 ps at SS and hold +7.7 ps at
+       FF, against +6.8 and +7.7 ps in F16.
 
 The checker on the database of X11 gave 409 markers, 34 of them on tie nets
 or spare cells. The other 375 name only nets of release 1.2. The same checker

@@ -77,6 +77,16 @@ def boundary_sdc(source, path):
     return len(kept), dropped, clocks, held, no_hold
 
 
+def allow_entries(config):
+    # the [[allow]] entries of a sign-off configuration and the files it includes
+    settings = tomllib.load(open(config, "rb"))
+    entries = list(settings.get("allow", []))
+    includes = settings.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        entries += allow_entries(include)
+    return entries
+
+
 def read_gds(path, design, tech, allowed_empty, lef_size):
     """Read the GDS in KLayout: one top cell, its size against the abstract, its layers."""
     lines, failures = [], []
@@ -147,8 +157,10 @@ def main():
     ports = write_wrapper(os.path.join(handoff, f"{design}.v"), design, wrapper)
     sdc = os.path.join(report_dir, "read_back_boundary.sdc")
     kept, dropped, clocks, held, no_hold = boundary_sdc(os.path.join(handoff, f"{design}_func.sdc"), sdc)
-    allow = tomllib.load(open(f"signoff/{design}.toml", "rb")).get("allow", [])
+    allow = allow_entries(f"signoff/{design}.toml")
     unread = {name for entry in allow if entry.get("what") == "unread_input" for name in entry["names"]}
+    if not unread:
+        raise SystemExit(f"read_back: no unread_input entry in signoff/{design}.toml or its includes")
     no_arcs = sorted(clocks | held | unread)
     results.append((f"wrapper of {ports} ports, boundary SDC", True,
                     [f"  {kept} commands kept, {dropped} on inner objects left out",
