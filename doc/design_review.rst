@@ -194,8 +194,11 @@ a fix cannot use.
        (an SDFHx1 D pin at 27.972, 32.130 among them), so their tie net would
        stay open or move a net of release 1.2, and a fix could not reach them.
      - serious
-     - A place is taken only if every signal pin of the cell has an M2 track
-       over its M1 where a V1 landing clears release 1.2's M2 by M2's spacing.
+     - A place is taken only if the cell's own M2 and a V1 landing on an M2
+       track over each M1 pin clear release 1.2's M2 by M2's spacing. The
+       tie route holds release 1.2's nets as special wires, and a group that
+       the router or its checker still finds in violation is removed (32 in
+       run F17).
      - sign-off frozen (nets rerouted) and routing (no open) on the ECO's runs
    * - 22
      - Cells placed one at a time can land on both sides of a narrow macro:
@@ -208,8 +211,10 @@ a fix cannot use.
      - The grid's origin was not stated, and the claim of 14 um from any cell
        to a group depends on it (17.7 um with targets at tile corners).
      - minor
-     - Targets at tile centres. The largest distance from a standard cell to a
-       group is measured and printed.
+     - Tiles start at the core's corner and each target is the centroid of
+       its tile's rows. The largest distance from a standard cell to a group
+       is measured and held to 50 um (44.7 um in run F17, since groups whose
+       tie nets could not be routed clean were removed).
      - ``make eco1-figures``
    * - 24
      - A fix in the register file that uses the spare flip-flop on the
@@ -230,8 +235,10 @@ a fix cannot use.
      - Targets inside ring SRAMs were pulled into the pin channels, which
        collected 22% of all groups among the SRAM pins and the clock root.
      - minor
-     - A target inside a macro is dropped.
-     - run log of the spare stage
+     - A tile's target is the centroid of its standard-cell rows, so no
+       target lies in a macro. Dropping such targets outright left a cell
+       39.1 um from every group (run X6).
+     - run log of the spare stage, ``make eco1-figures``
    * - 27
      - No tie-high in a group, so a fix needing a constant 1 spends the only
        inverter.

@@ -16,7 +16,10 @@ the typical-only SRAM views or on the stated SRAM power are marked as
 estimates. ``make integration-figures`` prints the physical and timing-model
 figures of these tables from the final database and the models. For this
 edition its two scripts were run by hand on F16's own final database and
-hand-off models, so nothing was rebuilt for them.
+hand-off models, so nothing was rebuilt for them. Release 1.3 (run F17) adds spare gates and
+decap cells by an ECO that moves nothing of release 1.2; its sign-off, skew
+and timing figures equal F16's within 2 ps, and what it adds is given under
+Spare gates and decap (release 1.3).
 
 Hand-off views
 ==============
@@ -40,7 +43,7 @@ session of OpenROAD, OpenSTA or KLayout. In run F16 all ten reads passed.
      - netlist without physical cells, for timing and simulation
    * - ``jdc_physical.v``
      - netlist with the tap and fill cells and the VDD and VSS connections, for
-       the chip's LVS (the block has no decap cells)
+       the chip's LVS (release 1.3 adds decap cells, Spare gates and decap)
    * - ``jdc_SS.lib``, ``jdc_TT.lib``, ``jdc_FF.lib``
      - timing models in func mode, one corner each (Timing models)
    * - ``jdc_SS.spef``, ``jdc_TT.spef``, ``jdc_FF.spef``
@@ -641,7 +644,7 @@ Spare gates and decap (release 1.3)
 Release 1.3 is release 1.2 with spare gate groups and decap cells added by an
 ECO, so every cell, wire, pin and timing figure of release 1.2 stays as it
 was. What the chip receives in addition is listed here (run F17, commit
-F17_COMMIT). The ECO's hand-off views are in ``build/eco1/flow/handoff/``,
+75030de). The ECO's hand-off views are in ``build/eco1/flow/handoff/``,
 with the same names as release 1.2's, and take their place.
 
 .. list-table:: Added by release 1.3
@@ -651,18 +654,18 @@ with the same names as release 1.2's, and take their place.
    * - Item
      - Value
    * - spare groups
-     - F17_GROUPS groups, each a TIELOx1 driving every input of the group,
+     - 87 groups, each a TIELOx1 driving every input of the group,
        and TIEHIx1, INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AO22x1,
        OA21x2, XOR2x2 and SDFHx1, all LVT, with every output open
    * - spare cells
-     - F17_SPARES, named ``spare_NNN_FUNCTION`` (for example
+     - 1,044 (957 spares and 87 tie-low cells), named ``spare_NNN_FUNCTION`` (for example
        ``spare_042_nand2``), on tie nets ``spare_NNN_tie``
    * - reach
-     - every standard cell lies within F17_COVER um of a group's centre
+     - every standard cell lies within 44.7 um of a group's centre
    * - decap cells
-     - F17_DECAPS, named ``DECAP_ROW_SITE``, F17_DECAP_AREA um2 in all
+     - 88,498, named ``DECAP_ROW_SITE``, 14,544.2 um2 in all
    * - decap capacitance
-     - F17_DECAP_PF pF at TT, F17_DECAP_DENSITY fF per um2 of the core, from
+     - 225.0 pF at TT, 4.9 fF per um2 of the core, from
        the specification's table of each cell's capacitance (an estimate by
        circuit simulation of the kit's cell netlists)
 
@@ -689,10 +692,10 @@ changes, as follows.
    the release's database as the frozen start and the used spares under
    ``except``, and give the chip new views.
 
-The decaps add about F17_DECAP_PF pF between VDD and VSS across the core. For
-comparison, the block's logic and clock switch about 56 pF each cycle at the
+The decaps add about 225.0 pF between VDD and VSS across the core. For
+comparison, the block's logic and clock switch about 57 pF each cycle at the
 workload (31.3 mW of non-SRAM power at 0.7 V and 1.125 GHz, run F16, an
-estimate), so the local charge reservoir now holds about F17_DECAP_RATIO times
+estimate), so the local charge reservoir now holds about four times
 the switched charge. The static IR figures of release 1.2 (Power and IR drop)
 do not change, since the decaps draw no static current beyond their leakage.
 

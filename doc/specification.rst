@@ -1459,9 +1459,11 @@ Placement
 
 The groups are placed by ``flow/scripts/eco1_1_spares.tcl`` as follows.
 
-- Targets lie at the centre of every 20 um tile of the core (setting
-  ``SPARE_PITCH_UM``). A centre inside a macro is dropped, since the rows of a
-  pin channel must not collect the groups of the macros around them.
+- The core is cut into 20 um tiles (setting ``SPARE_PITCH_UM``), starting at
+  its lower left corner. A tile's target is the centroid of its
+  standard-cell rows, where they cover at least a tenth of the tile. Rows stop
+  at the macros, so no target lies in one, and the rows of a pin channel do
+  not collect the groups of the macros around them.
 - A tile gets one more target for every 15 control flip-flops that it holds
   (``SPARE_CONTROL_FLOPS``), at most three (``SPARE_CONTROL_MAX``), at their
   centroid. The control flip-flops are those of the pixel ingress, register
@@ -1494,21 +1496,24 @@ elsewhere crashed the router, so there is one round (runs/x1_spare_eco.rst).
    :widths: 60 40
 
    * - Figure
-     - Value
+     - Value (run F17)
    * - free sites in release 1.2's routed rows
      - 1,053,631 in 58,573 runs (15,360 um2)
    * - runs of 60 sites or more
      - 2,556
    * - targets on the grid and for control flip-flops
-     - SPARE_TARGETS
+     - 135: 105 in tiles, 30 for control flip-flops (21 tiles with under a
+       tenth of rows have none)
    * - groups placed
-     - SPARE_GROUPS
+     - 87: 119 placed, 16 targets without room, 13 groups removed after
+       the tie route, 19 after the router's checker
    * - spare cells
-     - SPARE_GATES, SPARE_PERCENT of the 71,835 cells after synthesis
+     - 1,044 (957 spares and 87 tie-low cells), 1.45% of the 71,835 cells
+       after synthesis
    * - farthest spare cell from its target
-     - SPARE_FARTHEST um
+     - 9.6 um
    * - farthest standard cell from a group
-     - SPARE_COVER um
+     - 44.7 um (the plan's bound is 50 um)
 
 Decap fill
 ----------
@@ -1584,4 +1589,28 @@ the devices alone (0.566 against 0.402 fF for DECAPx1), because the cell's own
 wiring between its gate nets and the rails counts as decap too. The block's
 figure below uses the TT column and the flavour of each placed cell.
 
-DECAP_FIGURES
+The decap fill of run F17 is summed by ``make eco1-figures`` from each placed
+cell's figure in the table.
+
+.. list-table:: Decap fill (run F17, estimates)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - decap cells
+     - 88,498
+   * - decap area
+     - 14,544.2 um2, 95.4% of the fill area (fillers 702.3 um2)
+   * - decap capacitance at TT
+     - 225.0 pF, 15.5 fF per um2 of decap, 4.9 fF per um2 of core
+   * - sites left to fillers for M1 wiring
+     - 0
+
+For scale, the block's logic and clock switch about 57 pF in each cycle at
+the workload (31.3 mW of the 71.6 mW that is not SRAM, at 0.7 V and
+1.125 GHz, run F16, an estimate), so the decap holds about four times the
+charge switched in a cycle. A group whose tie net was removed leaves its
+sites to decap and fillers. The plan holds the ECO to at least 80 groups,
+every standard cell within 50 um of a group and at least 220 pF, and
+``make eco1-figures`` fails below these.

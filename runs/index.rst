@@ -482,12 +482,12 @@ macro area. The last column names the record of each run that decided something.
      -
      - X1: spare gates and decap as an ECO
    * - F17
-     - bbfd37d then cb093bc, clean clone
-     - make gds handoff at bbfd37d, then make signoff RECORD=1 at cb093bc: release run of release 1.3 (release 1.2 rebuilt and signed off, then the ECO)
-     - F17_WNS
+     - bbfd37d, f8b9e47, 75030de; clean clone
+     - make gds handoff at bbfd37d, then make signoff RECORD=1 from f8b9e47 (ECO steps at 75030de): release run of release 1.3, SIGNOFF PASS on jdc and jdc_eco1
+     - +6.7 (sign-off, ECO)
      - 0
-     - F17_HOLD
+     - +7.7 (sign-off, FF)
      - 0
      - 0 (sign-off)
-     - F17_AREA
+     - 26,254 (cells 11,671.6 + macros 14,582)
      - X1: spare gates and decap as an ECO, section F17

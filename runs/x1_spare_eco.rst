@@ -146,3 +146,63 @@ the decap counts were 88,170 and 88,132 cells. In X6 the decaps took 95.3% of
 the fill area (14,501.5 um2, 224.4 pF at TT by the specification's table), and
 fillers the rest (711.8 um2). No site was left to a filler for M1 wiring,
 since release 1.2 has no M1 wire in a gap.
+
+F17: the release run of release 1.3
+===================================
+
+A clean clone of bbfd37d ran ``make gds handoff THREADS=8`` (118 minutes),
+was fast-forwarded to f8b9e47 and ran ``make signoff THREADS=8 RECORD=1`` (78
+minutes). During the release's sign-off, before any ECO step, it was
+fast-forwarded to cb093bc (the plan's figures) and 75030de (read_back.py), so
+the ECO ran at 75030de. Release 1.2 came out as in F16 (84,963 cells, setup
++6.8 ps, hold +7.7 ps, 71.6 mW, the same clock figures), and the ECO's stage
+log repeated X12 exactly at 8 threads.
+
+.. code-block:: text
+
+   Spares, round 1: 119 groups placed, 13 removed for violations of their tie nets
+   Spares: 19 groups removed for markers of the router's checker (...); 375 markers name no spare
+   Decap: 88498 cells; 0 sites under M1 wiring left to fillers
+   SIGNOFF PASS jdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS jdc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+   farthest standard cell from a group: 44.7 um (u_reference_ring.beat_data\[18\]$_DFF_P_), at most 50
+   spare groups: 87 (at least 80)
+   decap cells: 88498, 14544.2 um2, 225.0 pF (at least 220.0)
+
+.. list-table:: Release 1.2 (F16) against the ECO's database (F17)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - F16
+     - F17, ECO
+   * - setup at SS, hold at FF (sign-off)
+     - +6.8, +7.7 ps
+     - +6.7, +7.7 ps
+   * - skew SS, TT, FF
+     - 43.8, 45.8, 50.0 ps
+     - 43.8, 45.8, 50.0 ps
+   * - insertion delay SS, TT, FF
+     - 345.2, 281.3, 248.9 ps
+     - 345.2, 281.3, 248.9 ps
+   * - power at the workload (estimate)
+     - 71.6 mW
+     - 71.6 mW
+   * - placed cells, cell area
+     - 84,963, 11,556.2 um2
+     - 86,007, 11,671.6 um2
+   * - frozen: added, moved, removed, resized, nets rerouted
+     -
+     - 957, 0, 0, 0, 87
+   * - SLVT share
+     - 4.59%
+     - 4.53%
+
+Every step of ``make signoff`` passed except release 1.2's ``check-handoff``
+(exit 2): read_back.py read the unread register inputs from
+signoff/jdc.toml, which since the configuration's split holds no
+``[[allow]]``, and reported their missing arcs (20 problems). It was mended in
+75030de, and ``make check-handoff`` on F17's release views then passed 10 of
+10 reads; the ECO's ``eco1-check-handoff`` passed in the run. The four-state
+step is the release's (RTL and synthesized netlist); on either final netlist
+the bench fails on scan_out[0], as the README lists.

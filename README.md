@@ -10,19 +10,20 @@ hardened once and placed sixteen times on the chip.
 
 ![Routed jdc block](runs/images/routed.png)
 
-The picture is the final database of run F16, release 1.2 (see runs/), 264 x 179 um: the
+The picture is the final database of run F17, release 1.3 (see runs/), 264 x 179 um, with
+each spare group in a magenta box: the
 eight ring SRAMs in facing pairs along the north edge, the two shift maps on
 the south edge west of centre, the line delay in the southeast.
 
 ## Status
 
-**Release 1.3** is commit `F17_COMMIT`: release 1.2 with spare gate groups and
+**Release 1.3** is commit `75030de`: release 1.2 with spare gate groups and
 decap fill added by an ECO on release 1.2's routed database, which nothing of
 release 1.2 moves (specification, Spare gates and decap fill). Run F17, one
 `make signoff THREADS=8 RECORD=1` from a clean clone, rebuilds release 1.2,
 signs it off, runs the ECO and signs that off with its own configuration
 (signoff/jdc_eco1.toml, the same limits and a `[frozen]` table), and runs the
-project scripts on both databases: F17_VERDICT. The release 1.3 section below
+project scripts on both databases: `SIGNOFF PASS` on `jdc` (29 checks) and on `jdc_eco1` (30 checks), and every project script passes on both databases after a fault of the hand-off read-back script was mended (below). The release 1.3 section below
 gives the figures.
 
 **Release 1.2** is commit `2a16e51`. Run F16, `make signoff THREADS=8
@@ -198,6 +199,9 @@ path through an SRAM, and the power and IR figures, are estimates.
 | Power | at the workload | 71.6 mW, of which 40.3 mW SRAM and 6.9 mW clock (estimate) | F16, 2a16e51 |
 | Static IR drop | 3% at 1.25 times peak (2.4% at the workload) | 0.83% VDD and 0.89% VSS at the workload, so 1.03% and 1.12% at 1.25 times peak; SRAM supply pins at most 0.83% at 1.25 times peak (estimates) | F16, 2a16e51 |
 | Scan flush | every chain | 16 chains flush (longest 668 flops) | F16, 2a16e51 |
+| Spares (release 1.3) | plan: at least 80 groups, every standard cell within 50 um of one | 87 groups, 1,044 cells (1.45% of the cells after synthesis); farthest standard cell 44.7 um from a group | F17, 75030de |
+| Decap (release 1.3) | plan: at least 220 pF at TT | 225.0 pF in 88,498 cells, 95.4% of the fill area (estimate) | F17, 75030de |
+| ECO frozen (release 1.3) | no cell of release 1.2 moved or removed, no rerouted net but the tie nets | 957 spare cells added (the frozen check counts 11 of each group's 12), 0 moved, removed or resized; 87 nets rerouted, the 87 tie nets | F17, 75030de |
 
 The worst setup and hold path of each mode and corner is in
 runs/f16_worst_paths.rst. The power grid with its IR report of run F16, the
@@ -224,13 +228,38 @@ doc/integration.rst.
 
 ### Release 1.3
 
-Release 1.3 is commit `F17_COMMIT`. Its release run is F17 (runs/x1_spare_eco.rst,
-section F17), F17_RUN_TEXT
+Release 1.3 is commit `75030de`. Its release run is F17 (runs/x1_spare_eco.rst,
+section F17), a clean clone of bbfd37d that ran `make gds handoff THREADS=8` (118 minutes,
+release 1.2's flow, the same as at 2a16e51), was fast-forwarded to f8b9e47
+(ECO scripts, configuration and documents only) and then ran `make signoff
+THREADS=8 RECORD=1` (78 minutes). During the release's sign-off, before any
+ECO step, the checkout was fast-forwarded twice more, to cb093bc (the plan's
+figures in flow/eco1.mk) and to 75030de (read_back.py), so the ECO's stages
+and checks ran at 75030de. No stage of release 1.2 ran again, and its
+database is F16's: the same 84,963 cells, setup +6.8 ps, hold +7.7 ps, 71.6 mW
+and the same clock figures. Results:
+
+- `signoff run signoff/jdc.toml`: `SIGNOFF PASS`, 29 checks; and
+  `signoff run signoff/jdc_eco1.toml`: `SIGNOFF PASS`, 30 checks, frozen and
+  goals among them; runs/signoff.csv has both sets of figures
+- on the ECO's database: setup +6.7 ps at SS (F16: +6.8), hold +7.7 ps at FF,
+  skew 43.8, 45.8 and 50.0 ps and insertion delay 345.2, 281.3 and 248.9 ps
+  at SS, TT and FF, all as in F16; power 71.6 mW; SLVT 4.53%; scan flush,
+  floorplan rules, hand-off read-back and `make eco1-figures` pass
+- release 1.2's `check-handoff` failed in the run: read_back.py read the
+  unread register inputs from signoff/jdc.toml alone, which since the
+  configuration's split holds no `[[allow]]`. The script was mended in
+  75030de, after which the ECO's step passed within the same run, and
+  `make check-handoff` on F17's release 1.2 views then passed 10 of 10 reads.
+  This step is the one of the run that was not passed by the run itself.
+
+The layout picture is F17's ECO database, with each spare group in a magenta
+box.
 
 What release 1.3 adds, as an ECO on release 1.2's routed database before fill
 (`make eco1`, build/eco1/flow/):
 
-- F17_GROUPS spare groups at targets on a 20 um grid and near the control
+- 87 spare groups at targets on a 20 um grid and near the control
   flip-flops, each a TIELO cell tying every input of TIEHI, INV, BUF, NAND2,
   NOR2, AND2, OR2, AO22, OA21, XOR2 and an unclocked SDFH scan flip-flop, all
   outputs open; every spare pin has a free M2 track above it, and no cell
@@ -321,7 +350,8 @@ in `$FLOW_HOME/platforms/asap7`, used where it lies. Sign-off is the installed
 
 It runs the model's tests, the test of the repair constraints' SDC reading
 (tclsh), `signoff run signoff/jdc.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with its
+lock,design,bench,coverage,mutants`, `signoff run signoff/jdc_eco1.toml --only
+lock,design`, the flow through global placement with its
 own checks (no unconstrained endpoint, no constraint that matches nothing, legal
 macros, every supply pin connected, the floorplan and scan rules),
 `signoff run --early` on the globally placed database, and the four-state reset
@@ -332,6 +362,9 @@ clone took 8.7 minutes on 8 threads (commit 7fd8102).
 views, runs the whole sign-off and then the project scripts (skew and insertion
 delay at three corners, scan flush on the final netlist, four-state reset, SLVT
 share, floorplan rules, read-back of the hand-off views), and fails at the end
-if any step failed; `RECORD=1` also writes runs/signoff.csv. Run F16 took
-124 minutes on 8 threads. Stages: `make synth`, `floorplan`, `place`, `cts`,
+if any step failed; `RECORD=1` also writes runs/signoff.csv. Then it builds
+the ECO of release 1.3 (`make eco1`, `eco1-gds`, `eco1-handoff` into
+build/eco1/flow/), signs it off with signoff/jdc_eco1.toml, and runs the same
+project scripts on its database and `make eco1-figures`. Run F16 (release 1.2
+alone) took 124 minutes on 8 threads, run F17 (both) 196. Stages: `make synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `gds`, `handoff`, `check-handoff`.
