@@ -19,12 +19,14 @@ the south edge west of centre, the line delay in the southeast.
 
 **Release 1.3** is commit `75030de`: release 1.2 with spare gate groups and
 decap fill added by an ECO on release 1.2's routed database, which nothing of
-release 1.2 moves (specification, Spare gates and decap fill). Run F17, one
-`make signoff THREADS=8 RECORD=1` from a clean clone, rebuilds release 1.2,
-signs it off, runs the ECO and signs that off with its own configuration
-(signoff/jdc_eco1.toml, the same limits and a `[frozen]` table), and runs the
-project scripts on both databases: `SIGNOFF PASS` on `jdc` (29 checks) and on `jdc_eco1` (30 checks), and every project script passes on both databases after a fault of the hand-off read-back script was mended (below). The release 1.3 section below
-gives the figures.
+release 1.2 moves (specification, Spare gates and decap fill). Run F17 built
+release 1.2 from a clean clone (`make gds handoff`), then `make signoff
+THREADS=8 RECORD=1` signed it off, ran the ECO, signed that off with its own
+configuration (signoff/jdc_eco1.toml, the same limits and a `[frozen]`
+table) and ran the project scripts on both databases: `SIGNOFF PASS` on
+`jdc` (29 checks) and on `jdc_eco1` (30 checks), and every project script
+passes on both databases, release 1.2's hand-off read-back after a fault of
+its script was mended. The release 1.3 section below gives the figures.
 
 **Release 1.2** is commit `2a16e51`. Run F16, `make signoff THREADS=8
 RECORD=1` from a clean clone of that commit, gives **`SIGNOFF PASS`** on
