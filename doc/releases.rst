@@ -53,7 +53,7 @@ and final netlists, run by hand in F18's clone.
    * - ``signoff run`` of ``jdc``, ``jdc_eco1``, ``jdc_eco2`` (RECORD=1)
      - ``SIGNOFF PASS``, 29, 30 and 30 checks
    * - ``signoff run --release`` of ``jdc``, ``jdc_eco1``, ``jdc_eco2``
-     - ``SIGNOFF PASS`` on ``jdc`` (30 checks) and ``jdc_eco1`` (31); ``jdc_eco2`` had not finished when these notes were written
+     - ``SIGNOFF PASS``, 30, 31 and 31 checks
    * - ECO 2 frozen (base layers, ports, pins, pin order, outline, placement, clock tree, logic)
      - 0 changes each, 16 logic changes allowed under ``scan_out*``
    * - ECO 2 cells added, moved, removed, resized; nets rerouted

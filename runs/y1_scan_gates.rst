@@ -201,6 +201,6 @@ relative ``--output`` path, and the trials had used real paths. 637bb08
 resolves the path, and with it the step's three runs pass on F18's RTL,
 synthesized and final netlists (run by hand in F18's clone). The release run
 must be repeated on the fixed commit. ``signoff run --release`` gave
-``SIGNOFF PASS`` on ``jdc`` (30 checks, 37 minutes) and ``jdc_eco1`` (31),
-and was still running on ``jdc_eco2`` when this record was written.
+``SIGNOFF PASS`` on ``jdc`` (30 checks, 37 minutes), ``jdc_eco1`` (31) and
+``jdc_eco2`` (31, 26 minutes).
 runs/signoff.csv holds F18's rows of the three configurations.
