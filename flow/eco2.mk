@@ -81,7 +81,7 @@ eco2-check-skew: $(ECO2_DIR)/6_final.odb
 
 eco2-scan-flush: $(ECO2_DIR)/6_final.odb
 	CHAIN_DB=$< CHAIN_REPORT=$(ECO2_REPORTS)/scan_chains_final.txt $(OPENROAD) scripts/scan_chains.tcl
-	scripts/scan_flush.sh $(ECO2_DIR)/6_final.v $(ECO2_REPORTS)/scan_chains_final.txt
+	scripts/scan_flush.sh $(ECO2_DIR)/6_final.v $(ECO2_REPORTS)/scan_chains_final.txt --scan-out-zero
 
 # Four-state reset with every scan_out among the bench's control outputs
 # (the patch in eco/, on a copy of the bench), on the RTL, the synthesized

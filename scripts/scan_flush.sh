@@ -1,13 +1,20 @@
 #!/bin/bash
-# Scan flush of a jdc netlist through every chain: scan_flush.sh NETLIST CHAINS_REPORT
+# Scan flush of a jdc netlist through every chain, then the scan outputs with
+# scan_en low (capture) and high again (unload strobe), clocks stopped:
+#   scan_flush.sh NETLIST CHAINS_REPORT [--scan-out-zero]
+# --scan-out-zero also lowers test_mode and wants every scan_out at 0, for a
+# netlist that gates its scan outputs (specification, Scan outputs in func
+# mode)
 set -euo pipefail
 
-if [ $# -ne 2 ]; then
-  echo "usage: scan_flush.sh NETLIST CHAINS_REPORT" >&2
+if [ $# -lt 2 ] || [ $# -gt 3 ] || { [ $# -eq 3 ] && [ "$3" != --scan-out-zero ]; }; then
+  echo "usage: scan_flush.sh NETLIST CHAINS_REPORT [--scan-out-zero]" >&2
   exit 2
 fi
 netlist=$1
 chains=$2
+zero=()
+[ $# -eq 3 ] && zero=(+scan_out_zero)
 work=build/scan_flush
 
 fail() {
@@ -39,7 +46,7 @@ iverilog -g2005 -o $work/flush.vvp -s jdc_scan_flush_tb \
   "$netlist" tb/jdc_scan_flush_tb.v > $work/compile.log 2>&1 || { tail -20 $work/compile.log; fail "compile failed"; }
 
 status=0
-timeout 1200 vvp -n $work/flush.vvp "${plusargs[@]}" > $work/flush.log 2>&1 || status=$?
+timeout 1200 vvp -n $work/flush.vvp "${plusargs[@]}" "${zero[@]}" > $work/flush.log 2>&1 || status=$?
 cat $work/flush.log
 [ $status -eq 0 ] || fail "simulator stopped with status $status"
 [ "$(grep -c '^SCAN FLUSH PASS' $work/flush.log)" -eq 1 ] || fail "no pass line from the bench"
