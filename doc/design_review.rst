@@ -370,7 +370,13 @@ cell is farther than 39.2 um from an unused AND function afterwards.
        then lowers ``test_mode`` and checks that every ``scan_out`` is 0.
      - The trace part is built: on Y5's database with chain 3's gate moved
        to ``scan_en`` the trace fails (record Y1 to Y6). The flush bench's
-       capture and func-mode steps are not built (README, Open).
+       steps are built, with two more shift edges after the first round so
+       that each chain end is seen at 0 and at 1. On run F18's netlists
+       (commit 89ae0df): ECO 2 passes with ``--scan-out-zero``; the same
+       netlist with chain 3's gate input moved from the ``test_mode`` net to
+       the ``scan_en`` net fails chain 3 in capture; release 1.3's fails the
+       func step on all 16 chains (record Y1 to Y6, section Flush bench's
+       capture and func steps).
    * - 35
      - The patched four-state bench fails a ``scan_out`` bit only when it is
        unknown, while the plan sets it to 0 in func mode. Run on release
@@ -409,5 +415,5 @@ cell is farther than 39.2 um from an unused AND function afterwards.
      - minor
      - The ``scan_out`` and ``test_mode`` rows give the func-mode value and
        say that ``test_mode`` must stay high for the whole test session.
-     - the interface rows as changed; the bench steps of finding 34 are not
-       built
+     - the interface rows as changed; the flush bench's capture and func
+       steps (finding 34)

@@ -89,6 +89,8 @@ Each new check was run once on an input that it must reject:
   ``chain 3: 0 scan loads after 667 flops``.
 - ``scripts/scan_out_paths.tcl`` on a database without extracted
   parasitics: ``FAIL, no parasitics``.
+- ``scripts/scan_flush.sh`` with the capture and func steps (commit
+  89ae0df) on two inputs, section Flush bench's capture and func steps.
 
 Sign-off of Y6
 ==============
@@ -179,6 +181,41 @@ no clock edge through a clock gate. Its SS figure for ``scan_out[1]`` on
 release 1.3 (arrival 691.7 ps) is the one in sign-off's shift report. The
 layout picture runs/images/y6_scan_gates.png marks the 16 used spares in
 cyan.
+
+Flush bench's capture and func steps
+=====================================
+
+After the flush, with the clocks stopped, the bench lowers ``scan_en`` with
+``test_mode`` high (capture) and raises it again (the unload strobe), and
+every ``scan_out`` must keep its chain end's bit. With ``--scan-out-zero``,
+which ECO 2's step passes, it then lowers ``test_mode`` and every
+``scan_out`` must read 0. Two more shift edges turn every chain end's bit
+over and the steps repeat, since a chain that ends on 0 cannot tell a gate
+on the wrong enable. Run on F18's final netlists at commit 89ae0df, each in
+a folder of its own, about 2.5 minutes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist, option
+     - Result
+   * - ECO 2, ``--scan-out-zero``
+     - ``SCAN FLUSH PASS``, 0 of 16 wrong at each of the 8 steps
+   * - ECO 2 with ``spare_113_and2/B`` (chain 3) moved from ``net20528``
+       (``test_mode`` after its input buffer) to ``net20511`` (``scan_en``
+       after its input buffer), ``--scan-out-zero``
+     - ``SCAN FLUSH FAIL: 1 of 1152 bits wrong``, ``chain 3: scan_out 0,
+       expected 1, capture, scan_en low``
+   * - release 1.3, ``--scan-out-zero``
+     - ``SCAN FLUSH FAIL: 16 of 1152 bits wrong``: chains 3, 4, 7, 8, 11,
+       12 and 15 at 1 in the first func step, the other nine in the second
+   * - release 1.3, release 1.2, without the option
+     - ``SCAN FLUSH PASS``, 0 wrong at each of the 5 steps
+
+The edited netlist was made with ``sed`` on a copy in /tmp and is not kept.
+The chain 3 mutant fails only in the first capture step, whose chain end is
+1: in the second, its chain end is 0, which the gate on ``scan_en`` also
+gives.
 
 F18: release run of release 1.4
 ================================
