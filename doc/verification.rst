@@ -400,6 +400,38 @@ A run that fails names the run, the output line and beat (with its pixels and
 window) or the register access, the field that differs, and the value the model
 expected.
 
+Scan and reset benches
+======================
+
+Two benches of their own run on the netlists in ``make signoff`` (and the
+four-state one on the RTL and the synthesized netlist in ``make ci``):
+
+* ``scripts/four_state_reset.sh`` simulates ``tb/jdc_reset_xcheck_tb.sv`` in
+  Icarus with every flip-flop and SRAM unknown at the start and the data
+  inputs unknown throughout, no input stream valid and no register request,
+  and fails if ``ref_in_tready``, ``reg_ack`` or any field of the output
+  stream (valid, last, user and data) is unknown in any of the 2,000 core
+  cycles that follow 64 cycles after both resets. The base bench checks
+  ``scan_out[0]`` only, which the RTL ties low. ECO 2's step applies
+  eco/four_state_scan_out.patch to a copy, which adds all 16 ``scan_out``
+  bits and also fails a bit that reads 1.
+* ``scripts/scan_flush.sh`` shifts a 0011 pattern, each chain a step apart,
+  through every chain of the final netlist (chain lengths from the database)
+  and checks 64 bits at each ``scan_out``. With the clocks then stopped it
+  lowers ``scan_en`` with ``test_mode`` high (capture) and raises it again
+  (the unload strobe), and every ``scan_out`` must keep its chain end's bit.
+  ECO 2's step passes ``--scan-out-zero``, with which the bench also lowers
+  ``test_mode`` and wants every ``scan_out`` at 0. Two more shift edges turn
+  every chain end's bit over and the steps repeat, so a port that follows its
+  chain end in func mode, or is gated by ``scan_en``, fails whichever bit its
+  chain ends on.
+
+Both were seen to fail: the patched four-state bench and the flush bench
+with ``--scan-out-zero`` on release 1.3's final netlist (all 16 bits each),
+and the flush bench on ECO 2's netlist with chain 3's gate moved to
+``scan_en`` (record Y1 to Y6, sections Checks seen to fail and Flush bench's
+capture and func steps).
+
 Flow script tests
 =================
 
