@@ -16,10 +16,14 @@ the typical-only SRAM views or on the stated SRAM power are marked as
 estimates. ``make integration-figures`` prints the physical and timing-model
 figures of these tables from the final database and the models. For this
 edition its two scripts were run by hand on F16's own final database and
-hand-off models, so nothing was rebuilt for them. Release 1.3 (run F17) adds spare gates and
-decap cells by an ECO that moves nothing of release 1.2; its sign-off, skew
-and timing figures equal F16's within 2 ps, and what it adds is given under
-Spare gates and decap (release 1.3).
+hand-off models, so nothing was rebuilt for them. Release 1.3 (run F17) adds
+spare gates and decap cells by an ECO that moves nothing of release 1.2; its
+sign-off, skew and timing figures equal F16's within 2 ps, and what it adds
+is given under Spare gates and decap (release 1.3). Release 1.4 (run F19,
+commit 89ae0df) gates every scan output with ``test_mode`` through 16 of
+those spares, in metal only, and keeps release 1.3's worst setup and hold,
+skew and insertion delay (Scan outputs (release 1.4)). Its views, in
+``build/eco2/flow/handoff/``, take the place of the earlier ones.
 
 Hand-off views
 ==============
@@ -715,7 +719,7 @@ The func-mode timing models hold ``scan_out`` constant and give it no arc.
 The chip times the scan outputs in shift mode against the 4 ns output budget
 of ``jdc_shift.sdc``, and there is no shift-mode model.
 
-.. list-table:: Scan output paths in shift mode, worst of the 16 ports (trial Y6 on run F17's build, scripts/scan_out_paths.tcl)
+.. list-table:: Scan output paths in shift mode, worst of the 16 ports (run F19, ``make eco2-scan-out-paths``)
    :header-rows: 1
 
    * - Figure
@@ -737,7 +741,7 @@ of ``jdc_shift.sdc``, and there is no shift-mode model.
 The gates are 16 spares of 7 groups near the output buffers on the south edge.
 A later metal fix finds these spares still free.
 
-.. list-table:: Spare cells after release 1.4 (trial Y6, ``make eco2-figures``)
+.. list-table:: Spare cells after release 1.4 (run F19, ``make eco2-figures``)
    :header-rows: 1
 
    * - Cell

@@ -10,41 +10,43 @@ run gives ``SIGNOFF PASS`` at every level and every project script passes.
 The repository holds no tags, so each release is named by its commit hash.
 Runs are cited by name, and their records in runs/ by title and section.
 
-Release 1.4 (not yet released)
-==============================
+Release 1.4
+===========
 
-Release 1.4 is release 1.3 with every ``scan_out`` held at 0 while
-``test_mode`` is low, by a metal-only ECO on release 1.3's final database
-that uses 16 of its spare gates (ECO 2, specification, Scan outputs in func
-mode). ECO 2 has its own configuration, signoff/jdc_eco2.toml, with the same
-limits, a ``[frozen]`` table that keeps the base layers, and goals of no cell
-added, moved, removed or resized and at most 40 nets rerouted. The release
-also tidies ECO 1's scripts (release 1.3's figures are rebuilt the same),
-stamps the macro views and hand-off files by content, widens the four-state
-bench's control vector to every control output (it had dropped
-``ref_in_tready``), and tables the router checker's markers on release 1.2
-(record M1). Its release run F18, at commit 43927db, signed off all three
-configurations but failed one project step on a script fault, fixed in
-637bb08, so the release run must be repeated on the fixed commit.
+Release 1.4 is commit ``89ae0df``, signed off by run F19 (record Y1 to Y6,
+section F19: the release run of release 1.4). It is release 1.3 with every
+``scan_out`` held at 0 while ``test_mode`` is low, by a metal-only ECO on
+release 1.3's final database that uses 16 of its spare gates (ECO 2,
+specification, Scan outputs in func mode). ECO 2 has its own configuration,
+signoff/jdc_eco2.toml, with the same limits, a ``[frozen]`` table that keeps
+the base layers, and goals of no cell added, moved, removed or resized and at
+most 40 nets rerouted. The release also tidies ECO 1's scripts (release 1.3's
+figures are rebuilt the same), stamps the macro views and hand-off files by
+content, widens the four-state bench's control vector to every control output
+(it had dropped ``ref_in_tready``), adds capture and func steps to the scan
+flush bench, and tables the router checker's markers on release 1.2 (record
+M1).
 
 Release run
 -----------
 
-F18 was one ``make signoff THREADS=8 RECORD=1`` from a clean clone of
-43927db, with no change to the checkout while it ran (223 minutes, of which
-121 for ``make gds handoff``). ``make signoff`` now builds the two ECOs in the
-background while release 1.2 is signed off. ``signoff run --release`` then ran
-on each configuration in the same clone. Release 1.2's routed database came
-out identical to F17's (md5 of ``5_3_eco.odb``), ECO 1's figures are F17's,
-and ECO 2's DEF is trial Y6's (md5).
+F19 was one ``make signoff THREADS=8 RECORD=1`` from a clean clone of
+89ae0df, with no change to the checkout while it ran (204 minutes). ``make
+signoff`` builds the two ECOs in the background while release 1.2 is signed
+off. ``signoff run --release`` then ran on each configuration in the same
+clone, each as soon as its sign-off step had passed. Release 1.2's
+``5_3_eco.odb`` (which F18 had matched to F17's) and ``6_final.odb`` are
+F18's, and so are ECO 1's and ECO 2's final DEFs (md5); ECO 2's is also trial
+Y6's. runs/signoff.csv came out unchanged from F18's rows, and the make log,
+times and memory aside, holds the same lines as F18's but for the new flush
+steps and the four-state step that F18 failed.
 
-Every step passed but ``eco2-four-state``: ``patch`` will not write through
-the ``build/`` link in a relative path (``Too many levels of symbolic
-links``), so the patched bench never ran. The trials had used real paths. With
-the fix (637bb08) the three runs of that step pass on F18's RTL, synthesized
-and final netlists, run by hand in F18's clone.
+The first release run, F18 at 43927db, signed off all three configurations
+but failed ``eco2-four-state``: ``patch`` would not write through the
+``build/`` link in a relative path, so the patched bench never ran. 637bb08
+resolves the path, and F19 repeats the run on a later commit.
 
-.. list-table:: Run F18 (commit 43927db)
+.. list-table:: Run F19 (commit 89ae0df)
    :header-rows: 1
    :widths: 45 55
 
@@ -62,19 +64,31 @@ and final netlists, run by hand in F18's clone.
      - +6.7 ps, +7.7 ps (F17: +6.7, +7.7)
    * - skew and insertion delay at SS, TT, FF, on ECO 2's database
      - 43.8, 45.8, 50.0 ps; 345.2, 281.3, 248.9 ps, as F17
+   * - shift mode at the scan outputs, worst of 16 (``eco2-scan-out-paths``)
+     - setup 5,555.7 ps at SS (release 1.3: 5,599.2), hold 63.3 ps at FF
+       (36.1)
+   * - scan flush on ECO 2's netlist with ``--scan-out-zero``
+     - pass: 16 chains, and 0 of 16 ports wrong at each capture, strobe and
+       func step
+   * - four-state reset with all 16 ``scan_out`` bits (``eco2-four-state``)
+     - pass on the RTL, the synthesized netlist and ECO 2's final netlist
    * - ECO 1 (release 1.3 as rebuilt)
      - 87 groups, 88,498 decaps, 957 cells added, 87 nets rerouted, as F17
-   * - project scripts on the three databases
-     - all pass but ``eco2-four-state`` (script fault above)
+   * - steps of ``make signoff`` (builds, sign-offs and project scripts on
+       the three databases)
+     - all 26 pass
    * - time
-     - 223 minutes on 8 threads
+     - 204 minutes on 8 threads
 
 Closed
 ------
 
-- The four-state reset bench, with every ``scan_out`` bit among its control
-  outputs and held at 0 (the patch in eco/), passes on release 1.4's final
-  netlist and fails on release 1.3's on all 16 bits.
+- Every ``scan_out`` reads 0 in func mode on release 1.4's final netlist: the
+  four-state reset bench with all 16 bits (the patch in eco/) passes there
+  and fails on release 1.3's on all 16 bits, and the flush bench's func steps
+  pass there and fail on release 1.3's on all 16 chains.
+- The flush bench drives ``scan_en`` and ``test_mode`` apart (design review,
+  finding 34): a gate on ``scan_en`` fails its capture step.
 - The router checker's 375 markers on release 1.2 are explained: every one
   lies at the edge of one of its own tile windows (record M1).
 - ECO 1's scripts have one report parse, one group removal and one box
@@ -84,11 +98,11 @@ Closed
 Left open
 ---------
 
-- Review findings 32, 33, 34 and 36 (design review): ECO 2 times nothing
-  before it routes, the ``test_mode`` wire is not in its cost, the flush
-  bench does not drive ``scan_en`` and ``test_mode`` apart, and no
-  shift-mode timing model is written.
+- Review findings 32, 33 and 36 (design review): ECO 2 times nothing before
+  it routes, the ``test_mode`` wire is not in its cost, and no shift-mode
+  timing model is written.
 - Releases 1.2 and 1.3 keep their four-state miss on their final netlists.
+- Every other item that release 1.3 left open stays open (README, Open).
 
 Release 1.3
 ===========

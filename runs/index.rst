@@ -521,3 +521,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,254
      - Y1 to Y6: scan output gates as an ECO, section F18
+   * - F19
+     - 89ae0df; clean clone
+     - make signoff RECORD=1: SIGNOFF PASS on jdc, jdc_eco1 and jdc_eco2, every project step passing, --release passing on all three; the release run of release 1.4
+     - +6.7 (sign-off, ECO 2)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,254
+     - Y1 to Y6: scan output gates as an ECO, section F19

@@ -241,3 +241,28 @@ must be repeated on the fixed commit. ``signoff run --release`` gave
 ``SIGNOFF PASS`` on ``jdc`` (30 checks, 37 minutes), ``jdc_eco1`` (31) and
 ``jdc_eco2`` (31, 26 minutes).
 runs/signoff.csv holds F18's rows of the three configurations.
+
+F19: release run of release 1.4
+================================
+
+A clean clone of 89ae0df (F18's code with 637bb08's fix and the flush
+bench's capture and func steps) ran ``make signoff THREADS=8 RECORD=1`` in
+204 minutes, with the checkout unchanged, and ``signoff run --release`` on
+each configuration as soon as its sign-off step had passed::
+
+    SIGNOFF PASS jdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS jdc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS jdc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+    eco2-scan-flush 0 95 s
+    eco2-four-state 0 34 s
+    eco2-scan-out-paths 0 254 s
+
+All 26 steps in build/signoff-steps.txt gave 0. Release 1.2's
+``5_3_eco.odb`` and ``6_final.odb`` and the final DEFs of ECO 1 and ECO 2
+are F18's (md5), so ECO 2's is Y6's. With times and memory figures left out,
+the make log's lines (sorted) equal F18's but for the flush steps that
+89ae0df adds and the three passing runs of ``eco2-four-state``. ECO 2's
+flush gave 0 of 16 ports wrong at each of its 8 steps, and the scan output
+table is Y6's (SS setup 5,555.7 ps, FF hold 63.3 ps). runs/signoff.csv came
+out unchanged. ``signoff run --release``: ``jdc`` 30 checks (33 minutes),
+``jdc_eco1`` 31 (30 minutes), ``jdc_eco2`` 31 (30 minutes).
