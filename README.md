@@ -100,7 +100,7 @@ constraints, sign-off's lock, design, bench, coverage and mutant checks on
 `jdc` and its lock and design checks on `jdc_eco1` and `jdc_eco2`, the flow
 through global placement with its own checks and `signoff run --early`, and
 the four-state reset simulation on the RTL and the synthesized netlist. A
-clean clone took 9.5 minutes on 8 threads (commit `89ae0df`).
+clean clone took 7.6 minutes on 8 threads (commit `9826ba0`).
 
 ## Build and sign-off
 
