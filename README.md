@@ -78,8 +78,10 @@ only, so figures on SRAM paths, power and IR are estimates.
   netlists (scan_out unreset in func mode); release 1.4 mends it.
 - ECO 2 times nothing before it routes (chain 5's func hold at FF fell from
   24.8 to 11.3 ps), its cost leaves out the `test_mode` wire (slew 206 ps
-  against 320), and no shift-mode timing model is written, so the func models
-  give the gated scan outputs no arc (design review, findings 32, 33, 36).
+  against 320), both measured by the design review on the trial of the
+  planned stage, and no shift-mode timing model is written, so the func
+  models give the gated scan outputs no arc (design review, findings 32, 33,
+  36).
 - Spare groups whose tie net would not route clean were removed, so some
   tiles keep fewer groups than the plan's targets (record X1 to X12).
 
