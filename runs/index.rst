@@ -521,6 +521,16 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,254
      - Y1 to Y6: scan output gates as an ECO, section F18
+   * - F19a
+     - 372d305; clean clone
+     - make signoff RECORD=1, stopped by hand in global placement after 15 minutes, so that the release run would take in the flush bench's capture and func steps (89ae0df); no result
+     -
+     -
+     -
+     -
+     -
+     -
+     - Y1 to Y6: scan output gates as an ECO, section F19
    * - F19
      - 89ae0df; clean clone
      - make signoff RECORD=1: SIGNOFF PASS on jdc, jdc_eco1 and jdc_eco2, every project step passing, --release passing on all three; the release run of release 1.4

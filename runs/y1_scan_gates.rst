@@ -245,8 +245,10 @@ runs/signoff.csv holds F18's rows of the three configurations.
 F19: release run of release 1.4
 ================================
 
-A clean clone of 89ae0df (F18's code with 637bb08's fix and the flush
-bench's capture and func steps) ran ``make signoff THREADS=8 RECORD=1`` in
+A first start on a clean clone of 372d305 (F19a) was stopped by hand in
+global placement after 15 minutes, before any result, to take in the flush
+bench's capture and func steps. A clean clone of 89ae0df (F18's code with
+637bb08's fix and those steps) then ran ``make signoff THREADS=8 RECORD=1`` in
 204 minutes, with the checkout unchanged, and ``signoff run --release`` on
 each configuration as soon as its sign-off step had passed::
 
