@@ -268,3 +268,19 @@ check-skew:
 scan-flush: $(FLOW_DIR)/6_final.odb
 	CHAIN_DB=$< CHAIN_REPORT=$(REPORT_DIR)/scan_chains_final.txt $(OPENROAD) scripts/scan_chains.tcl
 	scripts/scan_flush.sh $(FLOW_DIR)/6_final.v $(REPORT_DIR)/scan_chains_final.txt
+
+# Failing setup endpoints of a routed database under another func SDC (at SS)
+# and hold misses (at FF), each corner in a session of its own, tabled by
+# unit and cause
+TRIAL_DB  ?= $(FLOW_DIR)/6_final.odb
+TRIAL_SDC ?= flow/constraints/jdc_1250_func.sdc
+TRIAL_DIR ?= $(REPORT_DIR)/trial
+.PHONY: trial-timing
+trial-timing: $(MACRO_LIBS)
+	mkdir -p $(TRIAL_DIR)
+	for corner in SS FF; do \
+	  TRIAL_DB=$(TRIAL_DB) TRIAL_SDC=$(TRIAL_SDC) CORNER=$$corner TRIAL_OUT=$(TRIAL_DIR)/endpoints_$$corner.tsv \
+	    $(OPENROAD) scripts/trial_timing.tcl 2>&1 | tee $(TRIAL_DIR)/trial_$$corner.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+	$(PYTHON) scripts/trial_table.py $(TRIAL_DIR)/endpoints_SS.tsv $(TRIAL_DIR)/endpoints_FF.tsv | tee $(TRIAL_DIR)/trial_table.txt

@@ -1,0 +1,21 @@
+# Sign-off configuration of the 1.25 GHz grade: the grade's own limits, the
+# settings that it shares with release 1.2, and release 1.4's outline and pins
+include = ["signoff/jdc_1250.limits.toml", "signoff/jdc.common.toml"]
+design = "design_1250.json"
+patience = 4
+
+[vars]
+grade_dir = "build/grade/flow"
+start_dir = "build/eco2/flow"
+
+[files]
+synth = "$grade_dir/1_synth.v"
+odb = "$grade_dir/6_final.odb"
+gds = "$grade_dir/6_final.gds"
+
+# The grade replaces release 1.4 in any slot of the chip, so its ports, pin
+# shapes, pin order and outline must equal release 1.4's final database
+[frozen]
+start = "$start_dir/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.25 GHz grade is a drop-in for release 1.4: the chip places either in each of its sixteen slots with the same floorplan"
