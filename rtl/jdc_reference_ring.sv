@@ -396,6 +396,26 @@ module jdc_reference_ring #(
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
+`ifdef JDC_1250
+    // write data of both SRAMs of the slot, clocked only for the slot's beats
+    logic         slot_written;
+    logic         data_clock;
+    logic [127:0] slot_data;
+
+    assign slot_written = beat_write && (beat_slot == s);
+
+    jdc_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (slot_written || reset),
+      .test_enable (scan_en),
+      .gated_clk   (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      slot_data <= beat_data;
+    end
+
+`endif
     for (genvar o = 0; o < 2; o++) begin : g_parity
       logic       write_here;
       logic       read_here;
@@ -405,6 +425,29 @@ module jdc_reference_ring #(
       assign read_here  = read_active && slot_read_now[s];
       assign address    = write_here ? beat_address : ((o == 1) ? read_odd_now[7:0] : read_even_now[7:0]);
 
+`ifdef JDC_1250
+      // The grade registers every SRAM input to meet 800 ps. Reads and writes
+      // pass the same register, so the macro sees both one cycle later.
+      logic       sram_enable;
+      logic       sram_write;
+      logic [7:0] sram_address;
+
+      // no reset needed, since every source is low from the first reset edge
+      always_ff @(posedge clk) begin
+        sram_enable  <= write_here || read_here;
+        sram_write   <= write_here;
+        sram_address <= address;
+      end
+
+      jdc_sram_256x128 u_sram (
+        .clk        (clk),
+        .enable     (sram_enable),
+        .write      (sram_write),
+        .address    (sram_address),
+        .write_data (slot_data),
+        .read_data  (sram_read_data[s][o])
+      );
+`else
       jdc_sram_256x128 u_sram (
         .clk        (clk),
         .enable     (write_here || read_here),
@@ -413,6 +456,7 @@ module jdc_reference_ring #(
         .write_data (beat_data),
         .read_data  (sram_read_data[s][o])
       );
+`endif
     end
   end
 
@@ -429,6 +473,62 @@ module jdc_reference_ring #(
   logic [6:0]  buffer_seed;
   logic [2:0]  buffer_offset;
 
+`ifdef JDC_1250
+  // read state at the SRAM input registers, one cycle ahead of the capture
+  logic        sram_active;
+  logic [1:0]  sram_pair;
+  logic        sram_even_ok;
+  logic        sram_odd_ok;
+  logic        sram_odd_first;
+  logic        sram_window0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pair      <= 2'd0;
+      sram_active    <= 1'b0;
+      sram_pair      <= 2'd0;
+      capture_active <= 1'b0;
+      capture_pair   <= 2'd0;
+    end else begin
+      sram_active    <= read_active;
+      capture_active <= sram_active;
+      if (issue_continue) begin
+        read_pair <= (read_pair == 2'd2) ? 2'd0 : read_pair + 2'd1;
+        sram_pair <= read_pair;
+      end else if (read_active) begin
+        read_pair <= 2'd1;
+        sram_pair <= 2'd0;
+      end
+      if (sram_active) begin
+        capture_pair <= sram_pair;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_active) begin
+      read_even_next <= read_even_now + 10'd1;
+      read_odd_next  <= read_odd_now + 10'd1;
+      sram_even_ok   <= read_even_now[9:8] == 2'd0;
+      sram_odd_ok    <= read_odd_now[9:8] == 2'd0;
+    end
+    if (read_active && !issue_continue) begin
+      sram_odd_first <= issue_window0 ? hold_odd_first : read_odd_first;
+      sram_window0   <= issue_window0;
+      buffer_seed    <= issue_window0 ? hold_seed : read_seed;
+      buffer_offset  <= issue_window0 ? hold_offset : read_offset;
+    end
+
+    if (sram_active) begin
+      capture_even_ok <= sram_even_ok;
+      capture_odd_ok  <= sram_odd_ok;
+    end
+    if (sram_active && (sram_pair == 2'd0)) begin
+      read_odd_first_q <= sram_odd_first;
+      read_for_window0 <= sram_window0;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pair      <= 2'd0;
@@ -460,6 +560,7 @@ module jdc_reference_ring #(
       buffer_offset    <= issue_window0 ? hold_offset : read_offset;
     end
   end
+`endif
 
   // each pair of the buffer has its own clock gate
   logic [3*6*64-1:0] buffer_bits;
@@ -573,6 +674,19 @@ module jdc_reference_ring #(
   logic [4:0] loop_count;
   logic [6:0] loop_target;
 
+`ifdef JDC_1250
+  // the SRAMs sample a request one edge after the ring takes it
+  logic       loop_read;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loop_read <= 1'b0;
+    end else begin
+      loop_read <= read_request && (read_window == loop_target);
+    end
+  end
+
+`endif
   always_ff @(posedge clk) begin
     if (reset) begin
       loop_running <= 1'b0;
@@ -585,7 +699,11 @@ module jdc_reference_ring #(
     end else if (line_start) begin
       loop_running <= 1'b0;
     end else if (loop_running) begin
+`ifdef JDC_1250
+      if (loop_read) begin
+`else
       if (read_request && (read_window == loop_target)) begin
+`endif
         loop_running <= 1'b0;
       end
       if (loop_count != 5'd31) begin
