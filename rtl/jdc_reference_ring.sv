@@ -380,6 +380,16 @@ module jdc_reference_ring #(
   logic [9:0]  read_odd_next;
   logic [127:0] sram_read_data [4][2];
 
+`ifdef JDC_1250
+  logic        gate_reset;
+
+  // The clock gates take a registered copy of reset, since the reset tree is
+  // too slow for their enables at 800 ps. No flop behind them has a reset.
+  always_ff @(posedge clk) begin
+    gate_reset <= reset;
+  end
+
+`endif
   assign read_active = issue_continue || issue_window0 || issue_window;
 
   always_comb begin
@@ -406,7 +416,7 @@ module jdc_reference_ring #(
 
     jdc_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (slot_written || reset),
+      .enable      (slot_written || gate_reset),
       .test_enable (scan_en),
       .gated_clk   (data_clock)
     );
@@ -570,12 +580,21 @@ module jdc_reference_ring #(
 
     logic pair_clock;
 
+`ifdef JDC_1250
+    jdc_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      ((capture_active && (capture_pair == i)) || gate_reset),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clock)
+    );
+`else
     jdc_clock_gate u_pair_gate (
       .clk         (clk),
       .enable      ((capture_active && (capture_pair == i)) || reset),
       .test_enable (scan_en),
       .gated_clk   (pair_clock)
     );
+`endif
 
     for (genvar v = 0; v < 3; v++) begin : g_lane
       logic [127:0] even_data;
