@@ -382,12 +382,18 @@ module jdc_reference_ring #(
 
 `ifdef JDC_1250
   logic        gate_reset;
+  logic [9:0]  read_even_last;
+  logic [9:0]  read_odd_last;
 
   // The clock gates take a registered copy of reset, since the reset tree is
   // too slow for their enables at 800 ps. No flop behind them has a reset.
   always_ff @(posedge clk) begin
     gate_reset <= reset;
   end
+
+  // next address pair, added after the register to keep the adder off the issue path
+  assign read_even_next = read_even_last + 10'd1;
+  assign read_odd_next  = read_odd_last + 10'd1;
 
 `endif
   assign read_active = issue_continue || issue_window0 || issue_window;
@@ -517,8 +523,8 @@ module jdc_reference_ring #(
 
   always_ff @(posedge clk) begin
     if (read_active) begin
-      read_even_next <= read_even_now + 10'd1;
-      read_odd_next  <= read_odd_now + 10'd1;
+      read_even_last <= read_even_now;
+      read_odd_last  <= read_odd_now;
       sram_even_ok   <= read_even_now[9:8] == 2'd0;
       sram_odd_ok    <= read_odd_now[9:8] == 2'd0;
     end
