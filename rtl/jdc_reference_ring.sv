@@ -61,11 +61,31 @@ module jdc_reference_ring #(
   assign cut_start    = line_valid && line_cut;
   assign window_start = line_valid && (line_beat[3:0] == 4'd0);
 
+`ifdef JDC_1250
+  logic window0_ahead;
+
+  // Window 0 of the next line is sampled by the SRAMs at cycle 2045 of this line.
+  // Beat 2042 follows beat 2041 unless a new line cuts the old one short, so the
+  // compare is made a cycle early to keep it off the SRAM input paths.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window0_ahead <= 1'b0;
+    end else begin
+      window0_ahead <= line_valid && (line_beat == 11'd2041);
+    end
+  end
+
+  assign window0_time = window0_ahead && !line_cut;
+
+  // The last pair of window 127 is sampled at cycle 2031, so the slot it read is free from 2032.
+  assign release_time = line_valid && (line_beat == 11'd2027);
+`else
   // Window 0 of the next line is sampled by the SRAMs at cycle 2044 of this line.
   assign window0_time = line_valid && (line_beat == 11'd2042);
 
   // The last pair of window 127 is sampled at cycle 2030, so the slot it read is free from 2031.
   assign release_time = line_valid && (line_beat == 11'd2027);
+`endif
 
   // TREADY stays low for the beats that would be taken at cycles 2036 to 2043.
   assign quiet_next = line_valid && (line_beat >= 11'd2033) && (line_beat <= 11'd2040);
@@ -290,6 +310,21 @@ module jdc_reference_ring #(
     end
   end
 
+`ifdef JDC_1250
+  logic lead_ready_next;
+
+  // lead_ready compared before the count moves, since line_decision comes late
+  always_comb begin
+    if (beat_completes && !line_decision) begin
+      lead_ready_next = lead >= 16'sd1;
+    end else if (line_decision && !beat_completes) begin
+      lead_ready_next = lead >= 16'sd3;
+    end else begin
+      lead_ready_next = lead >= 16'sd2;
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (reset || enable_start) begin
       epoch_line         <= 1'b0;
@@ -314,7 +349,11 @@ module jdc_reference_ring #(
       end
     end else begin
       lead       <= lead_next;
+`ifdef JDC_1250
+      lead_ready <= lead_ready_next;
+`else
       lead_ready <= lead_next >= 16'sd2;
+`endif
 
       // decision for the next live line
       if (line_decision) begin
@@ -749,5 +788,17 @@ module jdc_reference_ring #(
       else $error("ring write and read in the same slot");
     end
   end
+
+`ifdef JDC_1250
+  // signals that the grade computes ahead
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (window0_time == (line_valid && (line_beat == 11'd2042)))
+      else $error("window-0 time taken ahead disagrees with the line beat");
+      assert (lead_ready == (lead >= 16'sd2))
+      else $error("lead_ready disagrees with the line lead");
+    end
+  end
+`endif
 
 endmodule
