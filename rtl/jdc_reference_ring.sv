@@ -699,6 +699,41 @@ module jdc_reference_ring #(
 
   assign load_missing = line_start ? !start_reference : !current_reference;
 
+`ifdef JDC_1250
+  // The alignment select is decoded one-hot in the cycle after the read starts,
+  // well before the window start, to keep a binary select's fan-out off the load.
+  logic [7:0] align_select;
+  logic [7:0] aligned_byte [3][SPAN];
+
+  always_ff @(posedge clk) begin
+    align_select <= 8'd1 << buffer_offset;
+  end
+
+  always_comb begin
+    for (int v = 0; v < 3; v++) begin
+      for (int b = 0; b < SPAN; b++) begin
+        aligned_byte[v][b] = 8'd0;
+        for (int n = 0; n < 8; n++) begin
+          aligned_byte[v][b] = aligned_byte[v][b] | ({8{align_select[n]}} & buffer_byte[v][b + n]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 3; v++) begin
+      for (int b = 0; b < SPAN; b++) begin
+        if (window_start) begin
+          shift_byte[v][b] <= load_missing ? 8'd0 : aligned_byte[v][b];
+        end else if (b + 2 < SPAN) begin
+          shift_byte[v][b] <= shift_byte[v][b+2];
+        end else begin
+          shift_byte[v][b] <= 8'd0;
+        end
+      end
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     for (int v = 0; v < 3; v++) begin
       for (int b = 0; b < SPAN; b++) begin
@@ -712,6 +747,7 @@ module jdc_reference_ring #(
       end
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (window_start) begin
@@ -797,6 +833,8 @@ module jdc_reference_ring #(
       else $error("window-0 time taken ahead disagrees with the line beat");
       assert (lead_ready == (lead >= 16'sd2))
       else $error("lead_ready disagrees with the line lead");
+      assert (!(window_start && !load_missing) || (align_select == (8'd1 << buffer_offset)))
+      else $error("window loaded before its alignment select was decoded");
     end
   end
 `endif
