@@ -172,6 +172,39 @@ module jdc_reference_ring #(
   assign line_open = (write_count_next != 9'd0) || discarding_next;
   assign last_due  = stream_ready && !discarding_next && (write_count_next == 9'd511);
 
+`ifdef JDC_1250
+  logic room_beyond_one;
+  logic room_left;
+
+  // the room compared before the count moves, so the adder stays off the TREADY path
+  always_comb begin
+    if (taken_enable_start) begin
+      room_beyond_one = 1'b1;
+      room_left       = 1'b1;
+    end else if (release_slot && !completes) begin
+      room_beyond_one = write_room != 16'd0;
+      room_left       = 1'b1;
+    end else if (completes && !release_slot) begin
+      room_beyond_one = (write_room > 16'd2) || (write_room == 16'd0);
+      room_left       = write_room != 16'd1;
+    end else begin
+      room_beyond_one = write_room > 16'd1;
+      room_left       = write_room != 16'd0;
+    end
+  end
+
+  always_comb begin
+    if (enable_start) begin
+      stream_ready_next = enable && !quiet_next;
+    end else if (!enable) begin
+      stream_ready_next = line_open && !last_due;
+    end else if (last_due) begin
+      stream_ready_next = room_beyond_one && !quiet_next;
+    end else begin
+      stream_ready_next = room_left && !quiet_next;
+    end
+  end
+`else
   always_comb begin
     if (enable_start) begin
       stream_ready_next = enable && !quiet_next;
@@ -183,6 +216,7 @@ module jdc_reference_ring #(
       stream_ready_next = (write_room_next != 16'd0) && !quiet_next;
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -835,6 +869,8 @@ module jdc_reference_ring #(
       else $error("lead_ready disagrees with the line lead");
       assert (!(window_start && !load_missing) || (align_select == (8'd1 << buffer_offset)))
       else $error("window loaded before its alignment select was decoded");
+      assert ((room_beyond_one == (write_room_next > 16'd1)) && (room_left == (write_room_next != 16'd0)))
+      else $error("write room compares disagree with the next room");
     end
   end
 `endif
