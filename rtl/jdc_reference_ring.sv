@@ -654,6 +654,17 @@ module jdc_reference_ring #(
   // each pair of the buffer has its own clock gate
   logic [3*6*64-1:0] buffer_bits;
 
+`ifdef JDC_1250
+  // slot of each lane decoded one-hot before the first capture
+  logic [3:0] lane_select [3];
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 3; v++) begin
+      lane_select[v] <= 4'd1 << lane_slot[v];
+    end
+  end
+`endif
+
   for (genvar i = 0; i < 3; i++) begin : g_pair
     localparam int FIRST = 2 * i;
 
@@ -681,8 +692,19 @@ module jdc_reference_ring #(
       logic [63:0]  even_bytes;
       logic [63:0]  odd_bytes;
 
+`ifdef JDC_1250
+      always_comb begin
+        even_data = 128'd0;
+        odd_data  = 128'd0;
+        for (int s = 0; s < 4; s++) begin
+          even_data = even_data | ({128{lane_select[v][s]}} & sram_read_data[s][0]);
+          odd_data  = odd_data | ({128{lane_select[v][s]}} & sram_read_data[s][1]);
+        end
+      end
+`else
       assign even_data = sram_read_data[lane_slot[v]][0];
       assign odd_data  = sram_read_data[lane_slot[v]][1];
+`endif
 
       for (genvar n = 0; n < 8; n++) begin : g_byte
         assign even_bytes[n*8 +: 8] = even_data[n*16+8 +: 8];
@@ -871,6 +893,10 @@ module jdc_reference_ring #(
       else $error("window loaded before its alignment select was decoded");
       assert ((room_beyond_one == (write_room_next > 16'd1)) && (room_left == (write_room_next != 16'd0)))
       else $error("write room compares disagree with the next room");
+      for (int v = 0; v < 3; v++) begin
+        assert (!capture_active || (lane_select[v] == (4'd1 << lane_slot[v])))
+        else $error("capture before the lane select of lane %0d was decoded", v);
+      end
     end
   end
 `endif
