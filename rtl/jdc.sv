@@ -257,6 +257,9 @@ module jdc #(
     .line_valid              (line_valid),
     .line_cut                (line_cut),
     .line_beat               (line_beat),
+`ifdef JDC_1250
+    .line_begin              (line_start),
+`endif
     .stream_taken            (stream_taken),
     .stream_data             (stream_data),
     .stream_last             (stream_last),

@@ -18,6 +18,9 @@ module jdc_reference_ring #(
   input  logic                      line_valid,
   input  logic                      line_cut,
   input  logic [10:0]               line_beat,
+`ifdef JDC_1250
+  input  logic                      line_begin,
+`endif
 
   input  logic                      stream_taken,
   input  logic [127:0]              stream_data,
@@ -57,7 +60,12 @@ module jdc_reference_ring #(
   logic release_time;
   logic quiet_next;
 
+`ifdef JDC_1250
+  // the ingress's own start register, which saves the beat compare
+  assign line_start   = line_begin;
+`else
   assign line_start   = line_valid && (line_beat == 11'd0);
+`endif
   assign cut_start    = line_valid && line_cut;
   assign window_start = line_valid && (line_beat[3:0] == 4'd0);
 
@@ -885,6 +893,8 @@ module jdc_reference_ring #(
   // signals that the grade computes ahead
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (line_start == (line_valid && (line_beat == 11'd0)))
+      else $error("line start from the ingress disagrees with the line beat");
       assert (window0_time == (line_valid && (line_beat == 11'd2042)))
       else $error("window-0 time taken ahead disagrees with the line beat");
       assert (lead_ready == (lead >= 16'sd2))
