@@ -365,8 +365,8 @@ module jdc_reference_ring #(
       lead_ready_next = lead >= 16'sd2;
     end
   end
-`endif
 
+`endif
   always_ff @(posedge clk) begin
     if (reset || enable_start) begin
       epoch_line         <= 1'b0;
@@ -671,8 +671,8 @@ module jdc_reference_ring #(
       lane_select[v] <= 4'd1 << lane_slot[v];
     end
   end
-`endif
 
+`endif
   for (genvar i = 0; i < 3; i++) begin : g_pair
     localparam int FIRST = 2 * i;
 
@@ -909,6 +909,6 @@ module jdc_reference_ring #(
       end
     end
   end
-`endif
 
+`endif
 endmodule
