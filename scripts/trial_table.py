@@ -10,15 +10,33 @@ import sys
 
 
 
+# Registers that flattening names after the top's nets, by the unit whose
+# output register they are
+TOP_REGISTERS = {
+    "sums": "u_correlator",
+    "reference_bytes": "u_reference_ring",
+    "interp_pixels": "u_resampler",
+    "pix_out_": "u_deblur",
+    "line_beat": "u_pixel_ingress",
+}
+
+
 def unit(pin):
     name = pin.split("/")[0]
     parts = name.split(".")
-    return parts[0] if len(parts) > 1 else "(top)"
+    if len(parts) > 1:
+        return parts[0]
+    for prefix, owner in TOP_REGISTERS.items():
+        if name.startswith(prefix):
+            return owner
+    return "(top)"
 
 
 def cause(row):
     end_cell = row["endpoint"].rsplit("/", 1)[0]
     start_cell = row["startpoint"].rsplit("/", 1)[0]
+    if end_cell.endswith("u_icg"):
+        return "gate enable"
     if end_cell.endswith("u_macro"):
         return "SRAM input"
     if start_cell.endswith("u_macro"):

@@ -1,0 +1,147 @@
+================================================
+G1 onwards: the 1.25 GHz grade
+================================================
+
+The grade ``jdc_1250`` runs clk at 800 ps in the released outline and pins.
+These runs found where release 1.4 misses at that period, what the RTL and
+the flow change for it, and how each closure attempt came out. The plan is
+in the specification (The 1.25 GHz grade).
+
+G1: release 1.4 timed at 800 ps
+===============================
+
+``make trial-timing`` loaded release 1.4's final database from run F19
+(``build/eco2/flow/6_final.odb`` of a clean-clone build of 89ae0df) with its
+own extracted parasitics, one corner a session, and read the grade's func
+SDC (``flow/constraints/jdc_1250_func.sdc``, the released one with the
+period at 800 ps). ``scripts/trial_table.py`` groups the failing endpoints
+by the unit of the endpoint and by a cause read off the worst path: an SRAM
+pin at either end, wire when net delay is over 30% of the data path, a
+clock-gate enable, or logic depth. Registers that flattening names after the
+top's nets (``sums``, ``reference_bytes``, ``interp_pixels``, ``pix_out_*``,
+``line_beat``) count with the unit that drives them.
+
+::
+
+    worst slack max -82.2
+    tns max -38779.5
+    worst slack min 13.9
+    trial_timing: 1025 failing endpoints at SS written to .../endpoints_SS.tsv
+
+.. list-table:: Failing setup endpoints at SS, 800 ps, release 1.4 (run F19's database)
+   :header-rows: 1
+
+   * - Unit
+     - Cause
+     - Endpoints
+     - Worst (ps)
+     - Levels
+     - Wire (ps)
+   * - u_reference_ring
+     - SRAM input
+     - 39
+     - -82.2
+     - 17
+     - 59.1
+   * - u_deblur
+     - logic depth
+     - 132
+     - -77.9
+     - 22
+     - 32.1
+   * - u_correlator
+     - logic depth
+     - 206
+     - -76.7
+     - 20
+     - 67.1
+   * - u_resampler
+     - logic depth
+     - 122
+     - -76.2
+     - 21
+     - 13.6
+   * - u_peak_search
+     - logic depth
+     - 370
+     - -72.6
+     - 20
+     - 14.7
+   * - u_reference_ring
+     - logic depth
+     - 98
+     - -71.9
+     - 13
+     - 112.9
+   * - u_registers
+     - gate enable
+     - 1
+     - -71.3
+     - 8
+     - 49.0
+   * - u_reference_ring
+     - gate enable
+     - 2
+     - -66.8
+     - 9
+     - 62.0
+   * - u_reference_ring
+     - SRAM output
+     - 47
+     - -66.3
+     - 8
+     - 327.3
+   * - u_resampler
+     - gate enable
+     - 1
+     - -56.6
+     - 9
+     - 58.0
+   * - u_shift_map
+     - gate enable
+     - 1
+     - -55.8
+     - 8
+     - 39.0
+   * - (top)
+     - logic depth
+     - 2
+     - -24.3
+     - 19
+     - 5.9
+   * - u_resampler
+     - SRAM input
+     - 1
+     - -19.4
+     - 19
+     - 17.4
+   * - u_peak_search
+     - gate enable
+     - 2
+     - -16.4
+     - 7
+     - 61.0
+   * - u_datapath_gate
+     - gate enable
+     - 1
+     - -6.1
+     - 8
+     - 58.3
+
+Levels count every cell on the worst path, buffers included, and wire is the
+path's net delay. Hold at FF has no failing endpoint (worst +7.7 ps, as
+signed off, since hold does not see the period). The misses are spread
+evenly: 299 endpoints lie within 20 ps, 196 between 20 and 40, 336 between
+40 and 60 and 194 beyond. Release 1.2's repair met 888.9 ps with 6.7 ps to
+spare, so nearly every stage that repair brought to the edge now misses by
+about the period's 88.9 ps less what it had in hand.
+
+Three things follow. The ring's SRAM inputs (a line-beat compare, the window
+issue and an address add in front of the macro pins) and the ring's read
+data (327 ps of wire from the four slots to the capture mux) are the two
+classes with a cause that a register placed at the pins removes. The
+multipliers of the correlator, resampler and deblur, the peak search's
+tournament and the fit dividers miss by depth, at 20 to 23 levels. The
+clock-gate enables miss because the synchronized core reset reaches every
+gate through a long buffer tree and a gate's clock pin is early by its
+branch.
