@@ -155,18 +155,18 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
 
 # GDS and hand-off views. The GDS is streamed by KLayout from the final DEF.
 # The hand-off folder holds it with the abstract LEF, the netlist with and
-# without the physical cells, SPEF and a Liberty model at each corner, and
-# the SDC of each mode. Each model is written in a session of its own, since
-# with several corners loaded the fast one gets the slow clock-to-output.
-# Every file has a stamp in the flow folder: 6_2_gds.hash for the GDS and
-# handoff_<file>.hash for a hand-off file.
+# without the physical cells, SPEF and a Liberty model of each mode at each
+# corner, and the SDC of each mode. Each model is written in a session of its
+# own, since with several corners loaded the fast one gets the slow
+# clock-to-output. Every file has a stamp in the flow folder: 6_2_gds.hash for
+# the GDS and handoff_<file>.hash for a hand-off file.
 GDS_SETTINGS := TECH_LEF CELL_LEFS MACRO_LEFS GDS_FILES KLAYOUT_TECH GDS_ALLOW_EMPTY
 MODE_SDC_func  := SDC_FUNC
 MODE_SDC_shift := SDC_SHIFT
 SDC_COMMON := $(filter-out $(SDC_FUNC) $(SDC_SHIFT),$(SDC_FILES))
 
 handoff_views = $(addprefix $(1)/$(DESIGN),.gds .lef .v _physical.v _func.sdc _shift.sdc \
-  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+  $(foreach corner,$(CORNERS),_$(corner).lib _shift_$(corner).lib _$(corner).spef))
 
 # $(call handoff_openroad,SCRIPT,LOG,FLOW,HANDOFF,REPORTS,LOGS[,VARIABLE=VALUE])
 define handoff_openroad
@@ -225,7 +225,13 @@ $(foreach corner,$(CORNERS),$(1)/handoff_$(DESIGN)_$(corner).lib.hash): $(1)/han
 	$$(call content_stamp,$(1) $(3) $(4),$(1)/6_final.odb $(1)/6_final_$$*.spef $(2)/$(DESIGN)_func.sdc $$(MACRO_LIBS) $$(LOAD) flow/scripts/6_4_timing_model.tcl,$$*_LIBS MACRO_LIBS)
 
 $(foreach corner,$(CORNERS),$(2)/$(DESIGN)_$(corner).lib): $(2)/$(DESIGN)_%.lib: $(1)/handoff_$(DESIGN)_%.lib.hash
-	$$(call handoff_openroad,flow/scripts/6_4_timing_model.tcl,6_4_timing_model_$$*,$(1),$(2),$(3),$(4),CORNER=$$*)
+	$$(call handoff_openroad,flow/scripts/6_4_timing_model.tcl,6_4_timing_model_$$*,$(1),$(2),$(3),$(4),CORNER=$$* MODE=func)
+
+$(foreach corner,$(CORNERS),$(1)/handoff_$(DESIGN)_shift_$(corner).lib.hash): $(1)/handoff_$(DESIGN)_shift_%.lib.hash: FORCE $(1)/6_final.odb $(2)/$(DESIGN)_shift.sdc $(MACRO_LIBS)
+	$$(call content_stamp,$(1) $(3) $(4),$(1)/6_final.odb $(1)/6_final_$$*.spef $(2)/$(DESIGN)_shift.sdc $$(MACRO_LIBS) $$(LOAD) flow/scripts/6_4_timing_model.tcl,$$*_LIBS MACRO_LIBS)
+
+$(foreach corner,$(CORNERS),$(2)/$(DESIGN)_shift_$(corner).lib): $(2)/$(DESIGN)_shift_%.lib: $(1)/handoff_$(DESIGN)_shift_%.lib.hash
+	$$(call handoff_openroad,flow/scripts/6_4_timing_model.tcl,6_4_timing_model_shift_$$*,$(1),$(2),$(3),$(4),CORNER=$$* MODE=shift)
 endef
 
 $(eval $(call handoff_rules,$(FLOW_DIR),$(HANDOFF_DIR),$(REPORT_DIR),$(LOG_DIR)))
