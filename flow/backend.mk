@@ -243,7 +243,10 @@ gds: $(FLOW_DIR)/6_final.gds
 handoff: $(HANDOFF_VIEWS)
 
 # Each view read back once in a fresh session: LEF and netlists in OpenROAD,
-# each model and each SPEF in OpenSTA, the GDS in KLayout
+# each model and each SPEF in OpenSTA, the GDS in KLayout. Chains 0 to 14
+# shift on clk and chain 15 on reg_clk, and the shift models must give each
+# chain's scan ports their arcs against its own clock.
+export SCAN_CHAIN_CLOCKS := $(foreach chain,$(shell seq 2 $(SCAN_CHAINS)),clk) reg_clk
 check-handoff: handoff
 	$(PYTHON_EXE) scripts/read_back.py $(HANDOFF_DIR)
 

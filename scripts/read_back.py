@@ -39,11 +39,11 @@ def module_ports(netlist, design):
     return re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+)\s*;", header, re.M)
 
 
-def output_bits(netlist, design):
-    """Every bit of the top module's outputs, as name[i] for a bus."""
+def port_bits(netlist, design, wanted="output"):
+    """Every bit of the top module's ports of one direction, as name[i] for a bus."""
     bits = []
     for direction, width, name in module_ports(netlist, design):
-        if direction != "output":
+        if direction != wanted:
             continue
         if not width:
             bits.append(name)
@@ -64,11 +64,13 @@ def write_wrapper(netlist, design, path):
     return len(ports)
 
 
-def boundary_sdc(source, path):
+def boundary_sdc(source, path, free=()):
     """The SDC's clocks and port constraints, without the block's inner objects.
 
     A port delay measured from a register's clock pin (-reference_pin) is kept
-    and measured from the clock port, since the wrapper has no such pin.
+    and measured from the clock port, since the wrapper has no such pin. The
+    case analysis of the ports in free is left out, as the model was written
+    without it.
     """
     text = open(source).read().replace("\\\n", " ")
     kept, dropped = [], 0
@@ -84,7 +86,11 @@ def boundary_sdc(source, path):
         if line.startswith("create_clock"):
             clocks.update(re.findall(r"get_ports \{([^}]*)\}", line))
         if line.startswith("set_case_analysis"):
-            held.update(re.findall(r"get_ports \{([^}]*)\}", line))
+            ports = set(re.findall(r"get_ports \{([^}]*)\}", line))
+            if ports & set(free):
+                dropped += 1
+                continue
+            held.update(ports)
         if line.startswith("set_false_path") and "-hold" in line and "-from" in line and "-to" not in line:
             no_hold.update(re.findall(r"get_ports \{([^}]*)\}", line))
         kept.append(line)
@@ -155,7 +161,8 @@ def main():
     results = []
 
     for view in ["lef", "v", "_physical.v", "_func.sdc", "_shift.sdc", "gds"] + \
-            [f"_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]:
+            [f"_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")] + \
+            [f"_shift_{corner}.lib" for corner in corners]:
         path = os.path.join(handoff, design + (view if view.startswith("_") else "." + view))
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             results.append((f"file {os.path.basename(path)}", False, ["missing or empty"], None))
@@ -167,11 +174,10 @@ def main():
         passed, lines, log = run(name, openroad, {**env, "READ_STEP": "netlist", "READ_NETLIST": netlist}, log_dir)
         results.append((f"LEF and {netlist} in OpenROAD", passed, lines, log))
 
-    # Each model in OpenSTA, under the func SDC's port constraints
+    # Each model in OpenSTA, under its mode's port constraints
+    netlist = os.path.join(handoff, f"{design}.v")
     wrapper = os.path.join(report_dir, f"read_back_{design}_top.v")
-    ports = write_wrapper(os.path.join(handoff, f"{design}.v"), design, wrapper)
-    sdc = os.path.join(report_dir, "read_back_boundary.sdc")
-    kept, dropped, clocks, held, no_hold = boundary_sdc(os.path.join(handoff, f"{design}_func.sdc"), sdc)
+    ports = write_wrapper(netlist, design, wrapper)
     allow = allow_entries(f"signoff/{design}.toml")
     unread = {name for entry in allow if entry.get("what") == "unread_input" for name in entry["names"]}
     if not unread:
@@ -180,23 +186,43 @@ def main():
     # of port bits) have no arc in the func model
     constant = set()
     for pattern in os.environ.get("READ_CONSTANT_OUTPUTS", "").split():
-        matched = {bit for bit in output_bits(os.path.join(handoff, f"{design}.v"), design)
-                   if fnmatch.fnmatchcase(bit, pattern)}
+        matched = {bit for bit in port_bits(netlist, design) if fnmatch.fnmatchcase(bit, pattern)}
         if not matched:
             raise SystemExit(f"read_back: READ_CONSTANT_OUTPUTS pattern {pattern} matches no output")
         constant |= matched
-    no_arcs = sorted(clocks | held | unread | constant)
-    results.append((f"wrapper of {ports} ports, boundary SDC", True,
-                    [f"  {kept} commands kept, {dropped} on inner objects left out",
-                     f"  ports without arcs by design: {' '.join(no_arcs)}",
-                     f"  inputs without hold check: {' '.join(sorted(no_hold))}"], None))
+
+    # The shift model is written with scan_en free, and each chain's scan_in
+    # and scan_out must have their arcs against the chain's own shift clock
+    # (SCAN_CHAIN_CLOCKS, chain 0 first)
+    chain_clocks = os.environ["SCAN_CHAIN_CLOCKS"].split()
+    chain_ports = []
+    for direction, prefix in (("input", "scan_in["), ("output", "scan_out[")):
+        bits = [bit for bit in port_bits(netlist, design, direction) if bit.startswith(prefix)]
+        if len(bits) != len(chain_clocks):
+            raise SystemExit(f"read_back: {len(bits)} {prefix}*] bits for {len(chain_clocks)} chain clocks")
+        chain_ports += [f"{bit} {chain_clocks[int(bit[len(prefix):-1])]}" for bit in bits]
+
     sta = ["sta", "-no_init", "-no_splash", "-exit", "-threads", threads, SCRIPT]
-    for corner in corners:
-        passed, lines, log = run(f"model_{corner}", sta, {**env, "READ_STEP": "model", "CORNER": corner,
-                                                        "READ_WRAPPER": wrapper, "READ_SDC": sdc,
-                                                        "READ_NO_ARCS": " ".join(no_arcs),
-                                                        "READ_NO_HOLD": " ".join(sorted(no_hold))}, log_dir)
-        results.append((f"{design}_{corner}.lib in OpenSTA", passed, lines, log))
+    for mode in ("func", "shift"):
+        sdc = os.path.join(report_dir, f"read_back_boundary_{mode}.sdc")
+        free = ("scan_en",) if mode == "shift" else ()
+        kept, dropped, clocks, held, no_hold = boundary_sdc(os.path.join(handoff, f"{design}_{mode}.sdc"), sdc, free)
+        no_arcs = sorted(clocks | held | unread | (constant if mode == "func" else set()))
+        clocked = chain_ports if mode == "shift" else []
+        results.append((f"wrapper of {ports} ports, boundary SDC of {mode} mode", True,
+                        [f"  {kept} commands kept, {dropped} on inner objects or free ports left out",
+                         f"  ports without arcs by design: {' '.join(no_arcs)}",
+                         f"  inputs without hold check: {' '.join(sorted(no_hold))}",
+                         f"  ports with arcs against their chain's clock: {len(clocked)}"], None))
+        for corner in corners:
+            model = f"{design}_{corner}.lib" if mode == "func" else f"{design}_{mode}_{corner}.lib"
+            name = f"model_{corner}" if mode == "func" else f"model_{mode}_{corner}"
+            passed, lines, log = run(name, sta, {**env, "READ_STEP": "model", "READ_MODE": mode, "CORNER": corner,
+                                                 "READ_MODEL": model, "READ_WRAPPER": wrapper, "READ_SDC": sdc,
+                                                 "READ_NO_ARCS": " ".join(no_arcs),
+                                                 "READ_NO_HOLD": " ".join(sorted(no_hold)),
+                                                 "READ_CLOCKED": " ".join(clocked)}, log_dir)
+            results.append((f"{model} in OpenSTA", passed, lines, log))
 
     # Each SPEF against the netlist in OpenSTA
     for corner in corners:

@@ -131,15 +131,15 @@ if {$step eq "netlist"} {
   finish
 }
 
-# Timing model at one corner: the Liberty model linked as the only cell of a
-# wrapper with the block's ports, under the func SDC's port constraints and
-# with the corner's cell views for the port drivers
+# Timing model of one mode at one corner: the Liberty model (READ_MODEL)
+# linked as the only cell of a wrapper with the block's ports, under the
+# mode's port constraints and with the corner's cell views for the port drivers
 if {$step eq "model"} {
   set corner $::env(CORNER)
   foreach lib $::env(${corner}_LIBS) {
     read_liberty $lib
   }
-  read_liberty $handoff/${design}_$corner.lib
+  read_liberty $handoff/$::env(READ_MODEL)
   read_verilog $::env(READ_WRAPPER)
   link_design ${design}_top
   read_sdc $::env(READ_SDC)
@@ -177,9 +177,39 @@ if {$step eq "model"} {
     puts [format "  %-40s %4d  %s" $kind [llength $names] [lrange $names 0 2]]
   }
 
+  # Ports whose every check or clock-to-output arc must come from one clock
+  # (READ_CLOCKED, port and clock in pairs): the scan ports in shift mode
+  set clocked_outputs {}
+  set by_clock [dict create]
+  foreach {name clock} $::env(READ_CLOCKED) {
+    set direction [get_property [get_pins $instance/$name] direction]
+    set wanted [expr {$direction eq "input" ? {setup hold} : {{Reg Clk to Q}}}]
+    if {$direction eq "output"} { lappend clocked_outputs $name }
+    set arcs_here [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+    set missing {}
+    foreach role $wanted {
+      if {"$role:$clock" ni $arcs_here} { lappend missing $role }
+    }
+    foreach arc $arcs_here {
+      lassign [split $arc :] role from
+      if {$role in $wanted && $from ne $clock} { fail "$direction $name has a $role arc from $from, not from $clock" }
+    }
+    if {[llength $missing]} {
+      fail "$direction $name has no [join $missing { or }] arc from $clock"
+    } else {
+      dict incr by_clock "$direction $clock"
+    }
+  }
+  dict for {kind count} $by_clock {
+    puts [format "  %-40s %4d" "$kind, every arc from it" $count]
+  }
+
   report_checks -path_delay max -group_path_count 1 -digits 1
   report_checks -path_delay min -group_path_count 1 -digits 1
   report_checks -to [get_ports {pix_out_tdata[0]}] -path_delay max -digits 1
+  if {[llength $clocked_outputs]} {
+    report_checks -to [get_ports $clocked_outputs] -path_delay max -digits 1
+  }
   check_setup -unconstrained_endpoints
   finish
 }
