@@ -403,8 +403,13 @@ cell is farther than 39.2 um from an unused AND function afterwards.
        ``test_mode`` held high and ``scan_en`` left free so that the clock
        gates pass edges, and the integration notes name it for the scan
        ports.
-     - Not built in release 1.4 (README, Open). The read-back checks that
-       the func models give ``scan_out`` no arc.
+     - Not built in release 1.4 (README, Open). Built since in the hand-off
+       rules of every configuration: ``jdc_shift_<corner>.lib`` at each
+       corner, and a read-back that fails unless every ``scan_in`` has setup
+       and hold and every ``scan_out`` clock-to-output from its chain's
+       clock. On copies of run F19's databases all nine models passed, and a
+       model written with ``scan_en`` held at 1 failed (record V2). The
+       read-back still checks that the func models give ``scan_out`` no arc.
    * - 37
      - The interface specification still gives ``scan_out`` as tied low in
        the RTL and driven after scan insertion, and ``test_mode`` as the

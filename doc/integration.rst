@@ -50,6 +50,8 @@ session of OpenROAD, OpenSTA or KLayout. In run F16 all ten reads passed.
        the chip's LVS (release 1.3 adds decap cells, Spare gates and decap)
    * - ``jdc_SS.lib``, ``jdc_TT.lib``, ``jdc_FF.lib``
      - timing models in func mode, one corner each (Timing models)
+   * - ``jdc_shift_SS.lib``, ``jdc_shift_TT.lib``, ``jdc_shift_FF.lib``
+     - timing models in shift mode, one corner each (Shift-mode models)
    * - ``jdc_SS.spef``, ``jdc_TT.spef``, ``jdc_FF.spef``
      - parasitics of ``jdc.v``
    * - ``jdc_func.sdc``, ``jdc_shift.sdc``
@@ -398,9 +400,8 @@ the block. The inputs that no register reads show 0 fF.
 
 They leave out:
 
-* shift mode. There is no model of it, and ``scan_en`` and ``test_mode`` have
-  no arcs. The chip times scan shift at the block's level with
-  ``jdc_shift.sdc``, or flat.
+* shift mode, which has models of its own (Shift-mode models). In the func
+  models ``scan_en`` and ``test_mode`` have no arcs.
 * the hold check of ``rst_n`` and ``reg_rst_n``, which are asynchronous
   inputs into synchronizers, and any arc on the inputs that no register reads
   (``reg_addr[1:0]`` and write-data bits 15:12 and 31:28),
@@ -417,6 +418,88 @@ uncertainty. The worst paths keep 6.8 ps of setup slack at SS in func mode and
 7.7 ps of hold slack at FF, both into a ring SRAM, so both are estimates. Any
 jitter at the ``clk`` pin beyond what that uncertainty covers comes out of
 these two margins.
+
+Shift-mode models
+-----------------
+
+Each corner has a second model for scan test. The chip uses the func models
+for its functional timing and the shift models for scan shift and capture,
+which run at 100 MHz on both clocks.
+
+.. list-table:: Which model serves which mode
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Models
+     - The chip's timing
+     - Written from
+   * - ``jdc_SS.lib``, ``jdc_TT.lib``, ``jdc_FF.lib``
+     - functional, ``clk`` at 1.125 GHz and ``reg_clk`` at 100 MHz
+     - ``jdc_func.sdc``, ``scan_en`` and ``test_mode`` held at 0
+   * - ``jdc_shift_SS.lib``, ``jdc_shift_TT.lib``, ``jdc_shift_FF.lib``
+     - scan shift and capture, both clocks at 100 MHz
+     - ``jdc_shift.sdc``, ``test_mode`` held at 1 and ``scan_en`` left free
+
+The shift models are written like the func models, one corner in a session
+of its own, without port driving cells and with the clocks propagated from
+the clock pins. ``scan_en`` is left free because every clock gate in the block
+takes its SE pin from it, and OpenSTA passes no clock edge through a gate
+whose SE is held at 1. A model written with ``scan_en`` at 1 loses the arcs
+of the flip-flops behind the gates. On release 1.4 at SS that left 12 of the
+16 ``scan_in`` ports, 14 of the 16 ``scan_out`` ports and all 80 bits of
+``pix_in_tdata``, ``pix_out_tdata`` and ``pix_out_tuser`` without arcs
+(record V2).
+With ``scan_en`` free, each model holds the shift paths and the capture paths
+together.
+
+.. list-table:: Arcs of the shift models (every configuration and corner, record V2)
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Ports
+     - Arcs
+     - Clock
+   * - ``scan_in[14:0]``
+     - setup and hold
+     - ``clk``
+   * - ``scan_in[15]``
+     - setup and hold
+     - ``reg_clk``
+   * - ``scan_out[14:0]``
+     - clock to output
+     - ``clk``
+   * - ``scan_out[15]``
+     - clock to output
+     - ``reg_clk``
+   * - ``scan_en``
+     - setup and hold
+     - ``clk`` and ``reg_clk``
+   * - ``rst_n``, ``reg_rst_n``
+     - setup
+     - own clock
+   * - every other input and output
+     - as in the func models
+     - as in the func models
+   * - ``test_mode``, the clocks and the unread inputs
+     - none
+     -
+
+The resets have setup arcs only, as in the func models, but here they end at
+the flip-flops themselves, because ``test_mode`` bypasses the reset
+synchronizers. The models hold no clock gate, and the chip may therefore hold
+``scan_en`` at 1 in its own shift constraints without losing an arc. From release 1.4 on, the func models give ``scan_out``
+no arc, and the shift models are the only ones that time the scan outputs.
+
+``make check-handoff`` (and ``eco1-check-handoff`` and ``eco2-check-handoff``)
+reads each shift model back in a fresh OpenSTA session. It fails unless every
+``scan_in`` has setup and hold arcs and every ``scan_out`` a clock-to-output
+arc, all from the chain's own clock (``clk`` for chains 0 to 14, ``reg_clk``
+for chain 15), and unless every other port has the arcs of the table above.
+
+The hand-off folders of run F19 hold no shift models. Rebuilt from copies of
+F19's final databases, each of the three hand-offs gained all three shift
+models, every read-back passed, and the func models came out byte for byte
+the same as F19's (record V2).
 
 Port budgets
 ------------
@@ -716,8 +799,8 @@ keep their output buffers, so their drive is as before. ECO 2's views are in
 ``build/eco2/flow/handoff/`` with the same names.
 
 The func-mode timing models hold ``scan_out`` constant and give it no arc.
-The chip times the scan outputs in shift mode against the 4 ns output budget
-of ``jdc_shift.sdc``, and there is no shift-mode model.
+The chip times the scan outputs in shift mode with the shift models
+(Shift-mode models), against the 4 ns output budget of ``jdc_shift.sdc``.
 
 .. list-table:: Scan output paths in shift mode, worst of the 16 ports (run F19, ``make eco2-scan-out-paths``)
    :header-rows: 1

@@ -541,3 +541,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,254
      - Y1 to Y6: scan output gates as an ECO, section F19
+   * - V2
+     - f6341a3, F19's databases
+     - hand-offs of release 1.2, ECO 1 and ECO 2 with shift-mode models, read back
+     -
+     -
+     -
+     -
+     -
+     -
+     - V2: shift-mode timing models on run F19's databases

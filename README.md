@@ -77,11 +77,13 @@ only, so figures on SRAM paths, power and IR are estimates.
 - Releases 1.2 and 1.3 fail the four-state reset bench on their final
   netlists (scan_out unreset in func mode); release 1.4 mends it.
 - ECO 2 times nothing before it routes (chain 5's func hold at FF fell from
-  24.8 to 11.3 ps), its cost leaves out the `test_mode` wire (slew 206 ps
+  24.8 to 11.3 ps), and its cost leaves out the `test_mode` wire (slew 206 ps
   against 320), both measured by the design review on the trial of the
-  planned stage, and no shift-mode timing model is written, so the func
-  models give the gated scan outputs no arc (design review, findings 32, 33,
-  36).
+  planned stage (design review, findings 32, 33).
+- Release 1.4's hand-off has no shift-mode timing model, so the gated scan
+  outputs have no arc in it (design review, finding 36). The hand-off rules
+  now write one at each corner, and they were built and read back on copies
+  of run F19's databases (record V2), but no release run has built them yet.
 - Spare groups whose tie net would not route clean were removed, so some
   tiles keep fewer groups than the plan's targets (record X1 to X12).
 
