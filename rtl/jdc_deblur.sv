@@ -64,7 +64,7 @@ module jdc_deblur (
 
   // Coefficients are captured as a line's first pair enters cycle 32, as in the
   // released pipeline, so register writes wait no longer. The capture moves to
-  // the working digits as the pair enters cycle 35. Both gate enables come from
+  // the working digits as the pair enters cycle 34. Both gate enables come from
   // flops, because the reset net arrives at a clock gate too late at 800 ps.
   logic        capture_open;
   logic        capture_done;
@@ -93,9 +93,9 @@ module jdc_deblur (
     coefficient_capture[2] <= far_coefficient;
   end
 
-  // Lines of one or two beats capture again before the first line's working
-  // copy is taken, which is safe only because writes wait while a start is in
-  // flight.
+  // A line of one beat captures again before the line ahead of it has taken
+  // its working copy. That is safe only because register writes wait while a
+  // start is in flight.
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(capture_open && capture_done) ||
@@ -181,12 +181,6 @@ module jdc_deblur (
 
   // cycle 35: pixel p times coefficient c as a carry-save pair
   logic [1:0][30:0] product_35 [2][3];
-  logic [2:0]       negative_35;
-
-  // the next line's digits may arrive with this edge, so the signs go along
-  always_ff @(posedge gated_clk) begin
-    negative_35 <= {coefficient_digits[2][17], coefficient_digits[1][17], coefficient_digits[0][17]};
-  end
 
   for (genvar p = 0; p < 2; p++) begin : g_pixel
     for (genvar c = 0; c < 3; c++) begin : g_coefficient
@@ -202,6 +196,37 @@ module jdc_deblur (
     end
   end
 
+  // Each product whose terms are kept adds the missing one of its row 5 at
+  // bit 10, and that row is negative exactly when its coefficient is. The
+  // count goes along with the pair, since the next line's digits may arrive
+  // on the same edge.
+  logic [2:0] top_center;
+  logic [2:0] top_near;
+  logic [2:0] top_far;
+  logic [2:0] top_negative   [2];
+  logic [2:0] top_negative_35 [2];
+
+  assign top_center = 3'(coefficient_digits[0][17]);
+  assign top_near   = 3'(coefficient_digits[1][17]);
+  assign top_far    = 3'(coefficient_digits[2][17]);
+
+  always_comb begin
+    top_negative[0] = top_center + top_near;
+    top_negative[1] = top_center + top_near;
+    if (!interp_start) begin
+      top_negative[0] = top_negative[0] + top_near + top_far;
+      top_negative[1] = top_negative[1] + top_far;
+    end
+    if (!interp_last) begin
+      top_negative[0] = top_negative[0] + top_far;
+      top_negative[1] = top_negative[1] + top_near + top_far;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    top_negative_35 <= top_negative;
+  end
+
   // cycle 36: own terms of pair i (pixels a = 2i, b = 2i + 1), the previous
   // pair's terms, dropped at a line start, and the rounding constant
   logic [1:0][30:0] previous_near_b;
@@ -209,10 +234,6 @@ module jdc_deblur (
   logic [1:0][30:0] previous_far_b;
   logic [3:0][30:0] right_a;
   logic [1:0][30:0] right_b;
-  logic [2:0]       top_negative_a;
-  logic [2:0]       top_negative_b;
-  logic [30:0]      rounding_a;
-  logic [30:0]      rounding_b;
   logic [1:0][30:0] early_36 [2];
 
   always_ff @(posedge gated_clk) begin
@@ -224,35 +245,9 @@ module jdc_deblur (
   assign right_a = start_stage[35] ? '0 : {previous_near_b, previous_far_a};
   assign right_b = start_stage[35] ? '0 : previous_far_b;
 
-  // Each product whose terms are kept adds the missing one of its row 5 at
-  // bit 10, and that row is negative exactly when its coefficient is.
-  logic [2:0] top_center;
-  logic [2:0] top_near;
-  logic [2:0] top_far;
-
-  assign top_center = 3'(negative_35[0]);
-  assign top_near   = 3'(negative_35[1]);
-  assign top_far    = 3'(negative_35[2]);
-
-  always_comb begin
-    top_negative_a = top_center + top_near;
-    top_negative_b = top_center + top_near;
-    if (!start_stage[35]) begin
-      top_negative_a = top_negative_a + top_near + top_far;
-      top_negative_b = top_negative_b + top_far;
-    end
-    if (!last_stage[35]) begin
-      top_negative_a = top_negative_a + top_far;
-      top_negative_b = top_negative_b + top_near + top_far;
-    end
-  end
-
-  assign rounding_a = {18'd0, top_negative_a, 10'd512};
-  assign rounding_b = {18'd0, top_negative_b, 10'd512};
-
   always_ff @(posedge gated_clk) begin
-    early_36[0] <= reduce_nine({rounding_a, product_35[0][0], product_35[1][1], right_a});
-    early_36[1] <= reduce_nine({rounding_b, product_35[1][0], product_35[0][1], right_b, 62'd0});
+    early_36[0] <= reduce_nine({18'd0, top_negative_35[0], 10'd512, product_35[0][0], product_35[1][1], right_a});
+    early_36[1] <= reduce_nine({18'd0, top_negative_35[1], 10'd512, product_35[1][0], product_35[0][1], right_b, 62'd0});
   end
 
   // cycle 37: the next pair's terms, dropped on the last pair of a line
@@ -297,39 +292,39 @@ module jdc_deblur (
     end
   end
 
-  // cycle 38: low half of the sum; bits 9:0 are shifted out, so only their
-  // carry goes on
-  logic [10:0] low_38        [2];
-  logic [10:0] high_sum_38   [2];
-  logic [10:0] high_carry_38 [2];
+  // cycle 38: bits 9:0 of the sum are shifted out, so only bits 15:10 and the
+  // carry of the low half go on. The high half is formed for both carries.
+  logic [6:0]  low_38       [2];
+  logic [14:0] high_38      [2];
+  logic [14:0] high_plus_38 [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_low
-    logic [20:0] low_total;
+    logic [16:0] low_total;
 
-    assign low_total = {1'b0, total_37[p][0][19:0]} + {1'b0, total_37[p][1][19:0]};
+    assign low_total = {1'b0, total_37[p][0][15:0]} + {1'b0, total_37[p][1][15:0]};
 
     always_ff @(posedge gated_clk) begin
-      low_38[p]        <= low_total[20:10];
-      high_sum_38[p]   <= total_37[p][0][30:20];
-      high_carry_38[p] <= total_37[p][1][30:20];
+      low_38[p]       <= low_total[16:10];
+      high_38[p]      <= total_37[p][0][30:16] + total_37[p][1][30:16];
+      high_plus_38[p] <= total_37[p][0][30:16] + total_37[p][1][30:16] + 15'd1;
     end
   end
 
-  // cycle 39: high half with the carry, clamp and the output register
+  // cycle 39: carry select, clamp and the output register
   logic [15:0] output_pixel [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_output
-    logic [10:0] high_total;
+    logic [14:0] high_total;
 
-    assign high_total = high_sum_38[p] + high_carry_38[p] + 11'(low_38[p][10]);
+    assign high_total = low_38[p][6] ? high_plus_38[p] : high_38[p];
 
     always_comb begin
-      if (high_total[10]) begin
+      if (high_total[14]) begin
         output_pixel[p] = 16'd0;
-      end else if (high_total[9:6] != 4'd0) begin
+      end else if (high_total[13:10] != 4'd0) begin
         output_pixel[p] = 16'hFFFF;
       end else begin
-        output_pixel[p] = {high_total[5:0], low_38[p][9:0]};
+        output_pixel[p] = {high_total[9:0], low_38[p][5:0]};
       end
     end
   end

@@ -40,7 +40,7 @@ module jdc_resampler (
 
 `ifdef JDC_1250
   // In the 1.25 GHz grade the line delay's inputs come from flops, so every
-  // read and write is one cycle later than above. Each tap is multiplied as six
+  // read and write is one cycle later than described above. Each tap is multiplied as six
   // Booth rows of its pixel, and the rows stay in carry-save form until the sum,
   // which is split over two cycles. Interpolated pairs leave at cycle 34.
 
@@ -64,9 +64,10 @@ module jdc_resampler (
     end
   end
 
+  assign busy = |valid_stage;
+
   // The deblur still captures its coefficients in cycle 32, so register writes
   // wait over the same span as in the released pipeline.
-  assign busy            = |valid_stage;
   assign start_in_flight = line_valid && line_start || |start_stage[31:2];
 
   // Ring position of the next beat in pixels. Beats advance it by two, and a line
@@ -135,6 +136,7 @@ module jdc_resampler (
   logic [3:0]  queue_read;
   logic [3:0]  queue_write;
   logic [4:0]  queue_count;
+  logic        queue_filled;
   logic [14:0] queue_head;
   logic [14:0] live_entry;
   logic [14:0] next_window;
@@ -142,14 +144,15 @@ module jdc_resampler (
   logic        queue_push;
 
   assign live_entry  = {window_low_quality, window_no_reference, window_offset, window_shift};
-  assign next_window = queue_count != 5'd0 ? queue_head : live_entry;
+  assign next_window = queue_filled ? queue_head : live_entry;
   assign queue_push  = window_valid && !(window_take && queue_count == 5'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_read  <= 4'd0;
-      queue_write <= 4'd0;
-      queue_count <= 5'd0;
+      queue_read   <= 4'd0;
+      queue_write  <= 4'd0;
+      queue_count  <= 5'd0;
+      queue_filled <= 1'b0;
     end else begin
       if (queue_push) begin
         queue_write <= queue_write + 4'd1;
@@ -158,9 +161,11 @@ module jdc_resampler (
         queue_read <= queue_read + 4'd1;
       end
       if (queue_push && !(window_take && queue_count != 5'd0)) begin
-        queue_count <= queue_count + 5'd1;
+        queue_count  <= queue_count + 5'd1;
+        queue_filled <= 1'b1;
       end else if (!queue_push && window_take && queue_count != 5'd0) begin
-        queue_count <= queue_count - 5'd1;
+        queue_count  <= queue_count - 5'd1;
+        queue_filled <= queue_count != 5'd1;
       end
     end
   end
@@ -185,12 +190,15 @@ module jdc_resampler (
         else $error("window result missing at cycle 26");
       assert (!queue_push || queue_count != 5'd16)
         else $error("window result queue overflow");
+      assert (queue_filled == (queue_count != 5'd0))
+        else $error("queue filled flag differs from the count");
     end
   end
 
   // cycle 26: beat position, its place in the ring, and the window's first read
   logic [10:0] beat_26;
   logic [7:0]  ring_position_26;
+  logic [7:0]  ring_before_26;
   logic [3:0]  step_26;
   logic [6:0]  window_26;
 
@@ -198,9 +206,11 @@ module jdc_resampler (
     if (reset) begin
       beat_26          <= 11'd0;
       ring_position_26 <= 8'd254;
+      ring_before_26   <= 8'd253;
     end else if (valid_stage[25]) begin
       beat_26          <= start_stage[25] ? 11'd0 : beat_26 + 11'd1;
       ring_position_26 <= next_position(ring_position_26, start_stage[25]);
+      ring_before_26   <= next_position(ring_position_26, start_stage[25]) - 8'd1;
     end
   end
 
@@ -210,14 +220,19 @@ module jdc_resampler (
 
   // First tap of the window's first pair: ring position + floor(-s/16) - 1. We
   // take floor(-s/16) as ~(s >> 4) plus one when s is a whole number of pixels,
-  // so no negation sits between the queue and the address register.
+  // so no negation sits between the queue and the address register, and both
+  // sums are formed before that test selects one.
   logic signed [7:0] shift_complement;
   logic              whole_pixels;
+  logic [7:0]        whole_address;
+  logic [7:0]        part_address;
   logic [7:0]        first_address;
 
   assign shift_complement = ~{next_window[10], next_window[10:4]};
   assign whole_pixels     = next_window[3:0] == 4'd0;
-  assign first_address    = ring_position_26 + shift_complement + {8{!whole_pixels}};
+  assign whole_address    = ring_position_26 + shift_complement;
+  assign part_address     = ring_before_26 + shift_complement;
+  assign first_address    = whole_pixels ? whole_address : part_address;
 
   // window registers, cycle 27 to the end of the window
   logic signed [13:0] window_base;
@@ -233,7 +248,8 @@ module jdc_resampler (
   end
 
   // read schedule: word 0 and 1 of the window first, then the upper word of
-  // pair m one cycle before that pair is assembled
+  // pair m one cycle before that pair is assembled, each address registered
+  // at the macro
   logic [5:0] word_step;
   logic [5:0] window_word;
 
@@ -348,8 +364,7 @@ module jdc_resampler (
     last_29         <= last_28;
   end
 
-  // working interpolator table, copied at the edge that takes a line's first
-  // pair into cycle 29
+  // working interpolator table, copied as a line's first pair enters cycle 29
   // The gate's enable comes from a flop, because the reset net arrives at the
   // clock gate too late at 800 ps.
   logic         table_open;
@@ -490,9 +505,9 @@ module jdc_resampler (
   logic [1:0][29:0] product_31     [2][4];
   logic [2:0]       top_negative_31;
   logic [1:0][29:0] sum_32         [2];
-  logic [10:0]      low_33         [2];
-  logic [9:0]       high_sum_33    [2];
-  logic [9:0]       high_carry_33  [2];
+  logic [6:0]       low_33         [2];
+  logic [13:0]      high_33        [2];
+  logic [13:0]      high_plus_33   [2];
   logic [15:0]      pixel_34       [2];
   logic             first_31;
   logic             last_31;
@@ -518,36 +533,33 @@ module jdc_resampler (
       end
     end
 
-    logic [29:0] rounding;
-
-    assign rounding = {17'd0, top_negative_31, 10'd512};
-
     always_ff @(posedge gated_clk) begin
-      sum_32[p] <= reduce_nine({rounding, product_31[p][3], product_31[p][2], product_31[p][1], product_31[p][0]});
+      sum_32[p] <= reduce_nine({17'd0, top_negative_31, 10'd512, product_31[p][3], product_31[p][2], product_31[p][1], product_31[p][0]});
     end
 
-    // bits 9:0 of the sum are shifted out, so only their carry goes on
-    logic [20:0] low_total;
+    // Bits 9:0 of the sum are shifted out, so only bits 15:10 and the carry of
+    // the low half go on. The high half is formed for both carries.
+    logic [16:0] low_total;
 
-    assign low_total = {1'b0, sum_32[p][0][19:0]} + {1'b0, sum_32[p][1][19:0]};
+    assign low_total = {1'b0, sum_32[p][0][15:0]} + {1'b0, sum_32[p][1][15:0]};
 
     always_ff @(posedge gated_clk) begin
-      low_33[p]        <= low_total[20:10];
-      high_sum_33[p]   <= sum_32[p][0][29:20];
-      high_carry_33[p] <= sum_32[p][1][29:20];
+      low_33[p]       <= low_total[16:10];
+      high_33[p]      <= sum_32[p][0][29:16] + sum_32[p][1][29:16];
+      high_plus_33[p] <= sum_32[p][0][29:16] + sum_32[p][1][29:16] + 14'd1;
     end
 
-    logic [9:0] high_total;
+    logic [13:0] high_total;
 
-    assign high_total = high_sum_33[p] + high_carry_33[p] + 10'(low_33[p][10]);
+    assign high_total = low_33[p][6] ? high_plus_33[p] : high_33[p];
 
     always_ff @(posedge gated_clk) begin
-      if (high_total[9]) begin
+      if (high_total[13]) begin
         pixel_34[p] <= 16'd0;
-      end else if (high_total[8:6] != 3'd0) begin
+      end else if (high_total[12:10] != 3'd0) begin
         pixel_34[p] <= 16'hFFFF;
       end else begin
-        pixel_34[p] <= {high_total[5:0], low_33[p][9:0]};
+        pixel_34[p] <= {high_total[9:0], low_33[p][5:0]};
       end
     end
   end
@@ -611,11 +623,12 @@ module jdc_resampler (
     end
   end
 
-  // the deblur captures its coefficients two cycles after this
-  assign interp_valid       = valid_stage[34];
-  assign interp_start       = start_stage[34];
+  assign interp_valid  = valid_stage[34];
+  assign interp_start  = start_stage[34];
+  assign interp_pixels = {pixel_34[1], pixel_34[0]};
+
+  // two cycles ahead of the deblur's coefficient capture
   assign interp_start_ahead = valid_stage[30] && start_stage[30];
-  assign interp_pixels      = {pixel_34[1], pixel_34[0]};
 `else
   // beat flags from cycle 2 to cycle 32
   logic [32:2] valid_stage;
