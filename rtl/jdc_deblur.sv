@@ -300,13 +300,17 @@ module jdc_deblur (
 
   for (genvar p = 0; p < 2; p++) begin : g_low
     logic [16:0] low_total;
+    logic [15:0] high_plus;
 
     assign low_total = {1'b0, total_37[p][0][15:0]} + {1'b0, total_37[p][1][15:0]};
+
+    // the carry of one comes in through a spare low bit, so both are plain sums
+    assign high_plus = {total_37[p][0][30:16], 1'b1} + {total_37[p][1][30:16], 1'b1};
 
     always_ff @(posedge gated_clk) begin
       low_38[p]       <= low_total[16:10];
       high_38[p]      <= total_37[p][0][30:16] + total_37[p][1][30:16];
-      high_plus_38[p] <= total_37[p][0][30:16] + total_37[p][1][30:16] + 15'd1;
+      high_plus_38[p] <= high_plus[15:1];
     end
   end
 

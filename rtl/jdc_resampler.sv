@@ -220,19 +220,26 @@ module jdc_resampler (
 
   // First tap of the window's first pair: ring position + floor(-s/16) - 1. We
   // take floor(-s/16) as ~(s >> 4) plus one when s is a whole number of pixels,
-  // so no negation sits between the queue and the address register, and both
-  // sums are formed before that test selects one.
-  logic signed [7:0] shift_complement;
-  logic              whole_pixels;
-  logic [7:0]        whole_address;
-  logic [7:0]        part_address;
-  logic [7:0]        first_address;
+  // so no negation sits between the window result and the address register.
+  // Both sums are formed before that test selects one, and the address is
+  // formed for the queue head and the live result before the queue selects.
+  function automatic logic [7:0] first_address_of(input logic [10:0] shift, input logic [7:0] ring, input logic [7:0] ring_before);
+    logic [7:0] complement;
+    complement = ~{shift[10], shift[10:4]};
+    if (shift[3:0] == 4'd0) begin
+      return ring + complement;
+    end else begin
+      return ring_before + complement;
+    end
+  endfunction
 
-  assign shift_complement = ~{next_window[10], next_window[10:4]};
-  assign whole_pixels     = next_window[3:0] == 4'd0;
-  assign whole_address    = ring_position_26 + shift_complement;
-  assign part_address     = ring_before_26 + shift_complement;
-  assign first_address    = whole_pixels ? whole_address : part_address;
+  logic [7:0] head_address;
+  logic [7:0] live_address;
+  logic [7:0] first_address;
+
+  assign head_address  = first_address_of(queue_head[10:0], ring_position_26, ring_before_26);
+  assign live_address  = first_address_of(window_shift, ring_position_26, ring_before_26);
+  assign first_address = queue_filled ? head_address : live_address;
 
   // window registers, cycle 27 to the end of the window
   logic signed [13:0] window_base;
@@ -543,10 +550,15 @@ module jdc_resampler (
 
     assign low_total = {1'b0, sum_32[p][0][15:0]} + {1'b0, sum_32[p][1][15:0]};
 
+    // the carry of one comes in through a spare low bit, so both are plain sums
+    logic [14:0] high_plus;
+
+    assign high_plus = {sum_32[p][0][29:16], 1'b1} + {sum_32[p][1][29:16], 1'b1};
+
     always_ff @(posedge gated_clk) begin
       low_33[p]       <= low_total[16:10];
       high_33[p]      <= sum_32[p][0][29:16] + sum_32[p][1][29:16];
-      high_plus_33[p] <= sum_32[p][0][29:16] + sum_32[p][1][29:16] + 14'd1;
+      high_plus_33[p] <= high_plus[14:1];
     end
 
     logic [13:0] high_total;
