@@ -33,6 +33,36 @@ module jdc_correlator #(
 
   localparam int POSITIONS = 3 * LAGS;
 
+`ifdef JDC_1250
+  // Input registers hold the odd multiples (1, 3, ..., 15 times) of each live byte, so
+  // that a product in stage 1 is a selection by the reference nibble with no adder.
+  logic [7:0][11:0] even_multiple;
+  logic [7:0][11:0] odd_multiple;
+  logic             input_valid;
+  logic             input_first;
+  logic             input_last;
+  logic [6:0]       input_window;
+
+  // at most three terms each, or the difference of two
+  function automatic logic [7:0][11:0] odd_multiples(input logic [7:0] value);
+    logic [11:0] times_1;
+    times_1 = {4'd0, value};
+    odd_multiples[0] = times_1;
+    odd_multiples[1] = (times_1 << 1) + times_1;
+    odd_multiples[2] = (times_1 << 2) + times_1;
+    odd_multiples[3] = (times_1 << 3) - times_1;
+    odd_multiples[4] = (times_1 << 3) + times_1;
+    odd_multiples[5] = (times_1 << 3) + (times_1 << 1) + times_1;
+    odd_multiples[6] = (times_1 << 3) + (times_1 << 2) + times_1;
+    odd_multiples[7] = (times_1 << 4) - times_1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    even_multiple <= odd_multiples(line_data[15:8]);
+    odd_multiple  <= odd_multiples(line_data[31:24]);
+    input_window  <= line_beat[10:4];
+  end
+`else
   // input registers, one copy of the live pair per line to split the fan-out
   logic [7:0] live_even [3];
   logic [7:0] live_odd [3];
@@ -48,6 +78,7 @@ module jdc_correlator #(
     end
     input_window <= line_beat[10:4];
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -96,6 +127,39 @@ module jdc_correlator #(
   logic [11:0] odd_low [POSITIONS];
   logic [11:0] odd_high [POSITIONS];
 
+`ifdef JDC_1250
+  function automatic logic [11:0] nibble_product(input logic [7:0][11:0] multiple, input logic [3:0] nibble);
+    case (nibble)
+      4'd1:    return multiple[0];
+      4'd2:    return {multiple[0][10:0], 1'b0};
+      4'd3:    return multiple[1];
+      4'd4:    return {multiple[0][9:0], 2'b00};
+      4'd5:    return multiple[2];
+      4'd6:    return {multiple[1][10:0], 1'b0};
+      4'd7:    return multiple[3];
+      4'd8:    return {multiple[0][8:0], 3'b000};
+      4'd9:    return multiple[4];
+      4'd10:   return {multiple[2][10:0], 1'b0};
+      4'd11:   return multiple[5];
+      4'd12:   return {multiple[1][9:0], 2'b00};
+      4'd13:   return multiple[6];
+      4'd14:   return {multiple[3][10:0], 1'b0};
+      4'd15:   return multiple[7];
+      default: return 12'd0;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 3; v++) begin
+      for (int j = 0; j < LAGS; j++) begin
+        even_low[v*LAGS+j]  <= nibble_product(even_multiple, reference_bytes[(v*(LAGS+1)+j)*8 +: 4]);
+        even_high[v*LAGS+j] <= nibble_product(even_multiple, reference_bytes[(v*(LAGS+1)+j)*8+4 +: 4]);
+        odd_low[v*LAGS+j]   <= nibble_product(odd_multiple, reference_bytes[(v*(LAGS+1)+j+1)*8 +: 4]);
+        odd_high[v*LAGS+j]  <= nibble_product(odd_multiple, reference_bytes[(v*(LAGS+1)+j+1)*8+4 +: 4]);
+      end
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     for (int v = 0; v < 3; v++) begin
       for (int j = 0; j < LAGS; j++) begin
@@ -106,6 +170,7 @@ module jdc_correlator #(
       end
     end
   end
+`endif
 
   // multiply stage 2: both products of the pair added
   logic [16:0] pair_sum [POSITIONS];
