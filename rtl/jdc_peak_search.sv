@@ -110,6 +110,39 @@ module jdc_peak_search #(
     return result;
   endfunction
 
+`ifdef JDC_1250
+  // Two tournament levels in one: among each four candidates, the first with the largest
+  // value wins. Every pair is compared once and the winner is picked by a one-hot select,
+  // so a cycle holds one comparator level where the plain tournament holds two.
+  function automatic logic [LEAVES*CANDIDATE-1:0] tournament_quarter(input logic [LEAVES*CANDIDATE-1:0] candidates, input int count);
+    candidate_t                  member [4];
+    logic [3:0]                  wins;
+    logic [LEAVES*CANDIDATE-1:0] result;
+    result = '0;
+    for (int group = 0; 4 * group < count; group++) begin
+      for (int i = 0; i < 4; i++) begin
+        member[i] = (4 * group + i < count) ? candidates[(4*group+i)*CANDIDATE +: CANDIDATE] : '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        wins[i] = 4 * group + i < count;
+        for (int k = 0; k < 4; k++) begin
+          if (k < i && 4 * group + k < count) begin
+            wins[i] = wins[i] && (member[i].value > member[k].value);
+          end else if (k > i && 4 * group + k < count) begin
+            wins[i] = wins[i] && (member[i].value >= member[k].value);
+          end
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (wins[i]) begin
+          result[group*CANDIDATE +: CANDIDATE] = result[group*CANDIDATE +: CANDIDATE] | member[i];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+`endif
   function automatic int level_count(input int level);
     return (LEAVES + (1 << level) - 1) >> level;
   endfunction
@@ -185,6 +218,15 @@ module jdc_peak_search #(
   // Maximum: tournament in priority order, the earlier candidate wins a tie
   // ---------------------------------------------------------------------------
 
+`ifdef JDC_1250
+  logic [LEAVES*CANDIDATE-1:0] leaves;
+  logic [LEAVES*CANDIDATE-1:0] level_2;
+  logic [LEAVES*CANDIDATE-1:0] level_4;
+  logic [LEAVES*CANDIDATE-1:0] level_5;
+  logic [LEAVES*CANDIDATE-1:0] stage_a;
+  logic [LEAVES*CANDIDATE-1:0] stage_b;
+  candidate_t                  winner;
+`else
   logic [LEAVES*CANDIDATE-1:0] leaves;
   logic [LEAVES*CANDIDATE-1:0] level_1;
   logic [LEAVES*CANDIDATE-1:0] level_2;
@@ -194,6 +236,7 @@ module jdc_peak_search #(
   logic [LEAVES*CANDIDATE-1:0] stage_a;
   logic [LEAVES*CANDIDATE-1:0] stage_b;
   candidate_t                  winner;
+`endif
 
   for (genvar n = 0; n < LEAVES; n++) begin : g_leaf
     assign leaves[n*CANDIDATE +: CANDIDATE] = {
@@ -205,12 +248,19 @@ module jdc_peak_search #(
     };
   end
 
+`ifdef JDC_1250
+  // levels 1 and 2 in cycle 4, 3 and 4 in cycle 5, 5 in cycle 6
+  assign level_2 = tournament_quarter(leaves, level_count(0));
+  assign level_4 = tournament_quarter(stage_a, level_count(2));
+  assign level_5 = tournament_level(stage_b, level_count(4));
+`else
   // levels 1 and 2 in cycle 4, 3 and 4 in cycle 5, 5 in cycle 6
   assign level_1 = tournament_level(leaves, level_count(0));
   assign level_2 = tournament_level(level_1, level_count(1));
   assign level_3 = tournament_level(stage_a, level_count(2));
   assign level_4 = tournament_level(level_3, level_count(3));
   assign level_5 = tournament_level(stage_b, level_count(4));
+`endif
 
   always_ff @(posedge clock_4) begin
     stage_a <= level_2;
