@@ -42,6 +42,30 @@ module jdc #(
   logic reset;
   logic register_reset;
 
+`ifdef JDC_1250
+  // The clock-gate enables take the same reset from a net of their own. On the shared
+  // net they sat at the end of the reset tree, behind several buffer levels.
+  logic core_synchronized_reset;
+  logic gate_reset;
+
+  jdc_reset_synchronizer u_core_reset (
+    .clk                (clk),
+    .reset_n_in         (rst_n),
+    .test_mode          (test_mode),
+    .synchronized_reset (core_synchronized_reset),
+    .reset              (reset)
+  );
+
+  assign gate_reset = test_mode ? !rst_n : core_synchronized_reset;
+
+  jdc_reset_synchronizer u_register_reset (
+    .clk                (reg_clk),
+    .reset_n_in         (reg_rst_n),
+    .test_mode          (test_mode),
+    .synchronized_reset (),
+    .reset              (register_reset)
+  );
+`else
   jdc_reset_synchronizer u_core_reset (
     .clk        (clk),
     .reset_n_in (rst_n),
@@ -55,6 +79,7 @@ module jdc #(
     .test_mode  (test_mode),
     .reset      (register_reset)
   );
+`endif
 
   // register port and registers
   logic         request;
@@ -111,6 +136,9 @@ module jdc #(
   jdc_registers u_registers (
     .clk                     (clk),
     .reset                   (reset),
+`ifdef JDC_1250
+    .gate_reset              (gate_reset),
+`endif
     .scan_en                 (scan_en),
     .request                 (request),
     .request_write           (request_write),
@@ -146,7 +174,11 @@ module jdc #(
 
   jdc_clock_gate u_datapath_gate (
     .clk         (clk),
+`ifdef JDC_1250
+    .enable      (gate_reset || enable || ingress_active || resampler_busy || deblur_busy),
+`else
     .enable      (reset || enable || ingress_active || resampler_busy || deblur_busy),
+`endif
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
@@ -251,6 +283,9 @@ module jdc #(
   ) u_reference_ring (
     .clk                     (clk),
     .reset                   (reset),
+`ifdef JDC_1250
+    .gate_reset              (gate_reset),
+`endif
     .scan_en                 (scan_en),
     .enable                  (enable),
     .enable_start            (enable_start),
@@ -307,6 +342,9 @@ module jdc #(
   ) u_peak_search (
     .clk                 (clk),
     .reset               (reset),
+`ifdef JDC_1250
+    .gate_reset          (gate_reset),
+`endif
     .scan_en             (scan_en),
     .enable_start        (enable_start),
     .line_valid          (line_valid),
@@ -347,6 +385,9 @@ module jdc #(
   jdc_shift_map u_shift_map (
     .clk              (clk),
     .reset            (reset),
+`ifdef JDC_1250
+    .gate_reset       (gate_reset),
+`endif
     .scan_en          (scan_en),
     .freeze           (freeze),
     .line_valid       (line_valid),
@@ -378,6 +419,9 @@ module jdc #(
     .clk                 (clk),
     .gated_clk           (datapath_clk),
     .reset               (reset),
+`ifdef JDC_1250
+    .gate_reset          (gate_reset),
+`endif
     .scan_en             (scan_en),
     .line_valid          (line_valid),
     .line_start          (line_start),
@@ -404,6 +448,9 @@ module jdc #(
     .clk                (clk),
     .gated_clk          (datapath_clk),
     .reset              (reset),
+`ifdef JDC_1250
+    .gate_reset         (gate_reset),
+`endif
     .scan_en            (scan_en),
     .interp_valid       (interp_valid),
     .interp_start       (interp_start),

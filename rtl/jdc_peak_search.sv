@@ -10,6 +10,9 @@ module jdc_peak_search #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+`ifdef JDC_1250
+  input  logic                  gate_reset,
+`endif
   input  logic                  scan_en,
 
   input  logic                  enable_start,
@@ -206,6 +209,15 @@ module jdc_peak_search #(
   logic clock_9;
   logic clock_10;
 
+`ifdef JDC_1250
+  jdc_clock_gate u_gate_4  (.clk(clk), .enable(sums_valid || gate_reset), .test_enable(scan_en), .gated_clk(clock_4));
+  jdc_clock_gate u_gate_5  (.clk(clk), .enable(valid_4 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_5));
+  jdc_clock_gate u_gate_6  (.clk(clk), .enable(valid_5 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_6));
+  jdc_clock_gate u_gate_7  (.clk(clk), .enable(valid_6 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_7));
+  jdc_clock_gate u_gate_8  (.clk(clk), .enable(valid_7 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_8));
+  jdc_clock_gate u_gate_9  (.clk(clk), .enable(valid_8 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_9));
+  jdc_clock_gate u_gate_10 (.clk(clk), .enable(valid_9 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_10));
+`else
   jdc_clock_gate u_gate_4  (.clk(clk), .enable(sums_valid || reset), .test_enable(scan_en), .gated_clk(clock_4));
   jdc_clock_gate u_gate_5  (.clk(clk), .enable(valid_4 || reset),    .test_enable(scan_en), .gated_clk(clock_5));
   jdc_clock_gate u_gate_6  (.clk(clk), .enable(valid_5 || reset),    .test_enable(scan_en), .gated_clk(clock_6));
@@ -213,6 +225,7 @@ module jdc_peak_search #(
   jdc_clock_gate u_gate_8  (.clk(clk), .enable(valid_7 || reset),    .test_enable(scan_en), .gated_clk(clock_8));
   jdc_clock_gate u_gate_9  (.clk(clk), .enable(valid_8 || reset),    .test_enable(scan_en), .gated_clk(clock_9));
   jdc_clock_gate u_gate_10 (.clk(clk), .enable(valid_9 || reset),    .test_enable(scan_en), .gated_clk(clock_10));
+`endif
 
   // ---------------------------------------------------------------------------
   // Maximum: tournament in priority order, the earlier candidate wins a tie
@@ -707,10 +720,17 @@ module jdc_peak_search #(
     end
   end
 
+`ifdef JDC_1250
+  jdc_clock_gate u_seed_gate_7  (.clk(clk), .enable(launch || gate_reset),       .test_enable(scan_en), .gated_clk(seed_clock_7));
+  jdc_clock_gate u_seed_gate_8  (.clk(clk), .enable(seed_valid_7 || gate_reset), .test_enable(scan_en), .gated_clk(seed_clock_8));
+  jdc_clock_gate u_seed_gate_9  (.clk(clk), .enable(seed_valid_8 || gate_reset), .test_enable(scan_en), .gated_clk(seed_clock_9));
+  jdc_clock_gate u_seed_gate_10 (.clk(clk), .enable(seed_valid_9 || gate_reset), .test_enable(scan_en), .gated_clk(seed_clock_10));
+`else
   jdc_clock_gate u_seed_gate_7  (.clk(clk), .enable(launch || reset),       .test_enable(scan_en), .gated_clk(seed_clock_7));
   jdc_clock_gate u_seed_gate_8  (.clk(clk), .enable(seed_valid_7 || reset), .test_enable(scan_en), .gated_clk(seed_clock_8));
   jdc_clock_gate u_seed_gate_9  (.clk(clk), .enable(seed_valid_8 || reset), .test_enable(scan_en), .gated_clk(seed_clock_9));
   jdc_clock_gate u_seed_gate_10 (.clk(clk), .enable(seed_valid_9 || reset), .test_enable(scan_en), .gated_clk(seed_clock_10));
+`endif
 
   // cycle 7: the row of the seed table and its two candidates
   logic [6:0]        seed_window_7;

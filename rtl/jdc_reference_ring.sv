@@ -10,6 +10,9 @@ module jdc_reference_ring #(
 ) (
   input  logic                      clk,
   input  logic                      reset,
+`ifdef JDC_1250
+  input  logic                      gate_reset,
+`endif
   input  logic                      scan_en,
 
   input  logic                      enable,
@@ -471,7 +474,11 @@ module jdc_reference_ring #(
 
     jdc_clock_gate u_pair_gate (
       .clk         (clk),
+`ifdef JDC_1250
+      .enable      ((capture_active && (capture_pair == i)) || gate_reset),
+`else
       .enable      ((capture_active && (capture_pair == i)) || reset),
+`endif
       .test_enable (scan_en),
       .gated_clk   (pair_clock)
     );

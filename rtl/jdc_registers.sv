@@ -7,6 +7,9 @@
 module jdc_registers (
   input  logic         clk,
   input  logic         reset,
+`ifdef JDC_1250
+  input  logic         gate_reset,
+`endif
   input  logic         scan_en,
 
   input  logic         request,
@@ -193,7 +196,11 @@ module jdc_registers (
 
   jdc_clock_gate u_config_gate (
     .clk         (clk),
+`ifdef JDC_1250
+    .enable      (write_strobe || gate_reset),
+`else
     .enable      (write_strobe || reset),
+`endif
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -266,7 +273,11 @@ module jdc_registers (
 
   jdc_clock_gate u_map_gate (
     .clk         (clk),
+`ifdef JDC_1250
+    .enable      (state == MAP_WAIT && map_read_done || gate_reset),
+`else
     .enable      (state == MAP_WAIT && map_read_done || reset),
+`endif
     .test_enable (scan_en),
     .gated_clk   (map_clk)
   );

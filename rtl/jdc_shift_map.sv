@@ -7,6 +7,9 @@
 module jdc_shift_map (
   input  logic          clk,
   input  logic          reset,
+`ifdef JDC_1250
+  input  logic          gate_reset,
+`endif
   input  logic          scan_en,
 
   input  logic          freeze,
@@ -45,7 +48,11 @@ module jdc_shift_map (
 
   jdc_clock_gate u_pairing_gate (
     .clk         (clk),
+`ifdef JDC_1250
+    .enable      ((record_valid && !record_window[0]) || gate_reset),
+`else
     .enable      ((record_valid && !record_window[0]) || reset),
+`endif
     .test_enable (scan_en),
     .gated_clk   (pairing_clock)
   );
@@ -226,7 +233,11 @@ module jdc_shift_map (
 
   jdc_clock_gate u_read_data_gate (
     .clk         (clk),
+`ifdef JDC_1250
+    .enable      (register_pending || gate_reset),
+`else
     .enable      (register_pending || reset),
+`endif
     .test_enable (scan_en),
     .gated_clk   (read_data_clock)
   );
