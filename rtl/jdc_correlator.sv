@@ -121,13 +121,11 @@ module jdc_correlator #(
     end
   end
 
-  // multiply stage 1: half products by reference nibble
-  logic [11:0] even_low [POSITIONS];
-  logic [11:0] even_high [POSITIONS];
-  logic [11:0] odd_low [POSITIONS];
-  logic [11:0] odd_high [POSITIONS];
-
 `ifdef JDC_1250
+  // multiply stage 1: the pair's products by low nibble added, and by high nibble
+  logic [12:0] low_sum [POSITIONS];
+  logic [12:0] high_sum [POSITIONS];
+
   function automatic logic [11:0] nibble_product(input logic [7:0][11:0] multiple, input logic [3:0] nibble);
     case (nibble)
       4'd1:    return multiple[0];
@@ -152,14 +150,20 @@ module jdc_correlator #(
   always_ff @(posedge clk) begin
     for (int v = 0; v < 3; v++) begin
       for (int j = 0; j < LAGS; j++) begin
-        even_low[v*LAGS+j]  <= nibble_product(even_multiple, reference_bytes[(v*(LAGS+1)+j)*8 +: 4]);
-        even_high[v*LAGS+j] <= nibble_product(even_multiple, reference_bytes[(v*(LAGS+1)+j)*8+4 +: 4]);
-        odd_low[v*LAGS+j]   <= nibble_product(odd_multiple, reference_bytes[(v*(LAGS+1)+j+1)*8 +: 4]);
-        odd_high[v*LAGS+j]  <= nibble_product(odd_multiple, reference_bytes[(v*(LAGS+1)+j+1)*8+4 +: 4]);
+        low_sum[v*LAGS+j]  <= {1'b0, nibble_product(even_multiple, reference_bytes[(v*(LAGS+1)+j)*8 +: 4])}
+                              + {1'b0, nibble_product(odd_multiple, reference_bytes[(v*(LAGS+1)+j+1)*8 +: 4])};
+        high_sum[v*LAGS+j] <= {1'b0, nibble_product(even_multiple, reference_bytes[(v*(LAGS+1)+j)*8+4 +: 4])}
+                              + {1'b0, nibble_product(odd_multiple, reference_bytes[(v*(LAGS+1)+j+1)*8+4 +: 4])};
       end
     end
   end
 `else
+  // multiply stage 1: half products by reference nibble
+  logic [11:0] even_low [POSITIONS];
+  logic [11:0] even_high [POSITIONS];
+  logic [11:0] odd_low [POSITIONS];
+  logic [11:0] odd_high [POSITIONS];
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < 3; v++) begin
       for (int j = 0; j < LAGS; j++) begin
@@ -175,11 +179,19 @@ module jdc_correlator #(
   // multiply stage 2: both products of the pair added
   logic [16:0] pair_sum [POSITIONS];
 
+`ifdef JDC_1250
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      pair_sum[p] <= {high_sum[p], 4'd0} + {4'd0, low_sum[p]};
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     for (int p = 0; p < POSITIONS; p++) begin
       pair_sum[p] <= {1'b0, even_high[p], 4'd0} + {5'd0, even_low[p]} + {1'b0, odd_high[p], 4'd0} + {5'd0, odd_low[p]};
     end
   end
+`endif
 
   // accumulate, restarting on the first pair of a window
   logic [20:0] accumulator [POSITIONS];
