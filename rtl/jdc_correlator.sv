@@ -35,7 +35,7 @@ module jdc_correlator #(
 
 `ifdef JDC_1250
   // Input registers hold the odd multiples (1, 3, ..., 15 times) of each live byte, so
-  // that a product in stage 1 is a selection by the reference nibble with no adder.
+  // that a product in stage 1 is a selection by the reference nibble, not a multiplier.
   logic [7:0][11:0] even_multiple;
   logic [7:0][11:0] odd_multiple;
   logic             input_valid;
