@@ -43,7 +43,7 @@ module jdc_correlator #(
   logic             input_last;
   logic [6:0]       input_window;
 
-  // at most three terms each, or the difference of two
+  // each multiple from at most three shifted terms
   function automatic logic [7:0][11:0] odd_multiples(input logic [7:0] value);
     logic [11:0] times_1;
     times_1 = {4'd0, value};
@@ -122,7 +122,7 @@ module jdc_correlator #(
   end
 
 `ifdef JDC_1250
-  // multiply stage 1: the pair's products by low nibble added, and by high nibble
+  // multiply stage 1: the pair's products by the low nibbles summed, and by the high nibbles
   logic [12:0] low_sum [POSITIONS];
   logic [12:0] high_sum [POSITIONS];
 
