@@ -10,6 +10,9 @@ module jdc_peak_search #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+`ifdef JDC_1250
+  input  logic                  gate_reset,
+`endif
   input  logic                  scan_en,
 
   input  logic                  enable_start,
@@ -110,6 +113,39 @@ module jdc_peak_search #(
     return result;
   endfunction
 
+`ifdef JDC_1250
+  // Two tournament levels in one: among each four candidates, the first with the largest
+  // value wins. Every pair is compared once and the winner is picked by a one-hot select,
+  // so a cycle holds one comparator level where the plain tournament holds two.
+  function automatic logic [LEAVES*CANDIDATE-1:0] tournament_quarter(input logic [LEAVES*CANDIDATE-1:0] candidates, input int count);
+    candidate_t                  member [4];
+    logic [3:0]                  wins;
+    logic [LEAVES*CANDIDATE-1:0] result;
+    result = '0;
+    for (int group = 0; 4 * group < count; group++) begin
+      for (int i = 0; i < 4; i++) begin
+        member[i] = (4 * group + i < count) ? candidates[(4*group+i)*CANDIDATE +: CANDIDATE] : '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        wins[i] = 4 * group + i < count;
+        for (int k = 0; k < 4; k++) begin
+          if (k < i && 4 * group + k < count) begin
+            wins[i] = wins[i] && (member[i].value > member[k].value);
+          end else if (k > i && 4 * group + k < count) begin
+            wins[i] = wins[i] && (member[i].value >= member[k].value);
+          end
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (wins[i]) begin
+          result[group*CANDIDATE +: CANDIDATE] = result[group*CANDIDATE +: CANDIDATE] | member[i];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+`endif
   function automatic int level_count(input int level);
     return (LEAVES + (1 << level) - 1) >> level;
   endfunction
@@ -173,6 +209,15 @@ module jdc_peak_search #(
   logic clock_9;
   logic clock_10;
 
+`ifdef JDC_1250
+  jdc_clock_gate u_gate_4  (.clk(clk), .enable(sums_valid || gate_reset), .test_enable(scan_en), .gated_clk(clock_4));
+  jdc_clock_gate u_gate_5  (.clk(clk), .enable(valid_4 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_5));
+  jdc_clock_gate u_gate_6  (.clk(clk), .enable(valid_5 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_6));
+  jdc_clock_gate u_gate_7  (.clk(clk), .enable(valid_6 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_7));
+  jdc_clock_gate u_gate_8  (.clk(clk), .enable(valid_7 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_8));
+  jdc_clock_gate u_gate_9  (.clk(clk), .enable(valid_8 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_9));
+  jdc_clock_gate u_gate_10 (.clk(clk), .enable(valid_9 || gate_reset),    .test_enable(scan_en), .gated_clk(clock_10));
+`else
   jdc_clock_gate u_gate_4  (.clk(clk), .enable(sums_valid || reset), .test_enable(scan_en), .gated_clk(clock_4));
   jdc_clock_gate u_gate_5  (.clk(clk), .enable(valid_4 || reset),    .test_enable(scan_en), .gated_clk(clock_5));
   jdc_clock_gate u_gate_6  (.clk(clk), .enable(valid_5 || reset),    .test_enable(scan_en), .gated_clk(clock_6));
@@ -180,11 +225,21 @@ module jdc_peak_search #(
   jdc_clock_gate u_gate_8  (.clk(clk), .enable(valid_7 || reset),    .test_enable(scan_en), .gated_clk(clock_8));
   jdc_clock_gate u_gate_9  (.clk(clk), .enable(valid_8 || reset),    .test_enable(scan_en), .gated_clk(clock_9));
   jdc_clock_gate u_gate_10 (.clk(clk), .enable(valid_9 || reset),    .test_enable(scan_en), .gated_clk(clock_10));
+`endif
 
   // ---------------------------------------------------------------------------
   // Maximum: tournament in priority order, the earlier candidate wins a tie
   // ---------------------------------------------------------------------------
 
+`ifdef JDC_1250
+  logic [LEAVES*CANDIDATE-1:0] leaves;
+  logic [LEAVES*CANDIDATE-1:0] level_2;
+  logic [LEAVES*CANDIDATE-1:0] level_4;
+  logic [LEAVES*CANDIDATE-1:0] level_5;
+  logic [LEAVES*CANDIDATE-1:0] stage_a;
+  logic [LEAVES*CANDIDATE-1:0] stage_b;
+  candidate_t                  winner;
+`else
   logic [LEAVES*CANDIDATE-1:0] leaves;
   logic [LEAVES*CANDIDATE-1:0] level_1;
   logic [LEAVES*CANDIDATE-1:0] level_2;
@@ -194,6 +249,7 @@ module jdc_peak_search #(
   logic [LEAVES*CANDIDATE-1:0] stage_a;
   logic [LEAVES*CANDIDATE-1:0] stage_b;
   candidate_t                  winner;
+`endif
 
   for (genvar n = 0; n < LEAVES; n++) begin : g_leaf
     assign leaves[n*CANDIDATE +: CANDIDATE] = {
@@ -205,12 +261,19 @@ module jdc_peak_search #(
     };
   end
 
+`ifdef JDC_1250
+  // levels 1 and 2 in cycle 4, 3 and 4 in cycle 5, 5 in cycle 6
+  assign level_2 = tournament_quarter(leaves, level_count(0));
+  assign level_4 = tournament_quarter(stage_a, level_count(2));
+  assign level_5 = tournament_level(stage_b, level_count(4));
+`else
   // levels 1 and 2 in cycle 4, 3 and 4 in cycle 5, 5 in cycle 6
   assign level_1 = tournament_level(leaves, level_count(0));
   assign level_2 = tournament_level(level_1, level_count(1));
   assign level_3 = tournament_level(stage_a, level_count(2));
   assign level_4 = tournament_level(level_3, level_count(3));
   assign level_5 = tournament_level(stage_b, level_count(4));
+`endif
 
   always_ff @(posedge clock_4) begin
     stage_a <= level_2;
@@ -657,10 +720,17 @@ module jdc_peak_search #(
     end
   end
 
+`ifdef JDC_1250
+  jdc_clock_gate u_seed_gate_7  (.clk(clk), .enable(launch || gate_reset),       .test_enable(scan_en), .gated_clk(seed_clock_7));
+  jdc_clock_gate u_seed_gate_8  (.clk(clk), .enable(seed_valid_7 || gate_reset), .test_enable(scan_en), .gated_clk(seed_clock_8));
+  jdc_clock_gate u_seed_gate_9  (.clk(clk), .enable(seed_valid_8 || gate_reset), .test_enable(scan_en), .gated_clk(seed_clock_9));
+  jdc_clock_gate u_seed_gate_10 (.clk(clk), .enable(seed_valid_9 || gate_reset), .test_enable(scan_en), .gated_clk(seed_clock_10));
+`else
   jdc_clock_gate u_seed_gate_7  (.clk(clk), .enable(launch || reset),       .test_enable(scan_en), .gated_clk(seed_clock_7));
   jdc_clock_gate u_seed_gate_8  (.clk(clk), .enable(seed_valid_7 || reset), .test_enable(scan_en), .gated_clk(seed_clock_8));
   jdc_clock_gate u_seed_gate_9  (.clk(clk), .enable(seed_valid_8 || reset), .test_enable(scan_en), .gated_clk(seed_clock_9));
   jdc_clock_gate u_seed_gate_10 (.clk(clk), .enable(seed_valid_9 || reset), .test_enable(scan_en), .gated_clk(seed_clock_10));
+`endif
 
   // cycle 7: the row of the seed table and its two candidates
   logic [6:0]        seed_window_7;
