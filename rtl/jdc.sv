@@ -422,9 +422,6 @@ module jdc #(
     .clk                 (clk),
     .gated_clk           (datapath_clk),
     .reset               (reset),
-`ifdef JDC_1250
-    .gate_reset          (gate_reset),
-`endif
     .scan_en             (scan_en),
     .line_valid          (line_valid),
     .line_start          (line_start),
@@ -451,9 +448,6 @@ module jdc #(
     .clk                (clk),
     .gated_clk          (datapath_clk),
     .reset              (reset),
-`ifdef JDC_1250
-    .gate_reset         (gate_reset),
-`endif
     .scan_en            (scan_en),
     .interp_valid       (interp_valid),
     .interp_start       (interp_start),

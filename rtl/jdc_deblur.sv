@@ -7,9 +7,6 @@ module jdc_deblur (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        reset,
-`ifdef JDC_1250
-  input  logic        gate_reset,
-`endif
   input  logic        scan_en,
 
   input  logic        interp_valid,
@@ -391,11 +388,7 @@ module jdc_deblur (
 
   jdc_clock_gate u_coefficient_gate (
     .clk         (clk),
-`ifdef JDC_1250
-    .enable      (interp_start_ahead || gate_reset),
-`else
     .enable      (interp_start_ahead || reset),
-`endif
     .test_enable (scan_en),
     .gated_clk   (coefficient_clk)
   );

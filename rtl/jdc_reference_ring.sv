@@ -465,15 +465,8 @@ module jdc_reference_ring #(
   logic [127:0] sram_read_data [4][2];
 
 `ifdef JDC_1250
-  logic        gate_reset;
   logic [9:0]  read_even_last;
   logic [9:0]  read_odd_last;
-
-  // The clock gates take a registered copy of reset, since the reset tree is
-  // too slow for their enables at 800 ps. No flop behind them has a reset.
-  always_ff @(posedge clk) begin
-    gate_reset <= reset;
-  end
 
   // next address pair, added after the register to keep the adder off the issue path
   assign read_even_next = read_even_last + 10'd1;
@@ -691,11 +684,7 @@ module jdc_reference_ring #(
 `else
     jdc_clock_gate u_pair_gate (
       .clk         (clk),
-`ifdef JDC_1250
-      .enable      ((capture_active && (capture_pair == i)) || gate_reset),
-`else
       .enable      ((capture_active && (capture_pair == i)) || reset),
-`endif
       .test_enable (scan_en),
       .gated_clk   (pair_clock)
     );

@@ -11,9 +11,6 @@ module jdc_resampler (
   input  logic         clk,
   input  logic         gated_clk,
   input  logic         reset,
-`ifdef JDC_1250
-  input  logic         gate_reset,
-`endif
   input  logic         scan_en,
 
   input  logic         line_valid,
@@ -920,11 +917,7 @@ module jdc_resampler (
 
   jdc_clock_gate u_table_gate (
     .clk         (clk),
-`ifdef JDC_1250
-    .enable      (table_copy || gate_reset),
-`else
     .enable      (table_copy || reset),
-`endif
     .test_enable (scan_en),
     .gated_clk   (table_clk)
   );
