@@ -66,7 +66,7 @@ $(MACRO_LIBS): $(VIEWS_DIR)/%.lib: $(VIEWS_DIR)/%.hash
 synth: $(FLOW_DIR)/1_synth.v $(REPORT_DIR)/1_synth_timing.txt
 
 $(FLOW_DIR)/1_synth.hash: FORCE $(MACRO_LIBS)
-	$(call stage_hash,$(RTL_FILES) $(MACRO_LIBS) flow/scripts/1_synth.tcl,$(SYNTH_SETTINGS) RTL_FILES)
+	$(call stage_hash,$(RTL_FILES) $(MACRO_LIBS) flow/scripts/1_synth.tcl $(ABC_SCRIPT),$(SYNTH_SETTINGS) RTL_FILES)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
 	yosys -c flow/scripts/1_synth.tcl -l $(LOG_DIR)/1_synth.log > /dev/null

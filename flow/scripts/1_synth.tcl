@@ -81,6 +81,18 @@ set constr [open $flow_dir/abc.constr w]
 puts $constr "set_driving_cell BUFx4_ASAP7_75t_L"
 puts $constr "set_load 4.0"
 close $constr
+
+# A script of our own replaces ABC's default when ABC_SCRIPT names one; its
+# {D} is the delay target
+if {$::env(ABC_SCRIPT) ne ""} {
+  set source [open $::env(ABC_SCRIPT)]
+  set script [string map [list "{D}" $::env(SYNTH_DELAY_PS)] [string trim [read $source]]]
+  close $source
+  set target [open $flow_dir/abc.script w]
+  puts $target $script
+  close $target
+  lappend abc_args -script $flow_dir/abc.script
+}
 abc -D $::env(SYNTH_DELAY_PS) -constr $flow_dir/abc.constr {*}$abc_args
 
 # One flat level, then no assign statements and constants from tie cells
