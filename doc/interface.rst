@@ -169,7 +169,8 @@ Pixel output stream
 ===================
 
 Each line leaves as 2,048 beats on consecutive cycles, 36 cycles after the same
-beats entered. A broken line that a start of line in its padding cuts short
+beats entered (39 cycles in the 1.25 GHz grade, specification, The 1.25 GHz
+grade). A broken line that a start of line in its padding cuts short
 leaves with the beats it had, TLAST on the last of them, and the new line
 follows in the next cycle (specification, Framing of the live stream). TUSER
 carries the fields of the window that the beat belongs to.

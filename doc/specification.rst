@@ -1695,3 +1695,161 @@ stage. The checker's other markers lie on release 1.2's own wiring at the
 edges of its tiles (record M1) and are counted. No cell is added, moved,
 removed or resized, and no base layer changes, which sign-off's frozen check
 holds to.
+
+The 1.25 GHz grade
+==================
+
+The grade ``jdc_1250`` runs clk at 800 ps for the chip's faster sensor
+option. The chip places it in any of its sixteen slots in place of release
+1.4, so everything that the chip sees stays as released: the ports, pin
+shapes and pin order, the outline and die area, the register map, reg_clk and
+scan shift at 100 MHz, 2,048 cycles a line, and the port budgets in
+picoseconds. Two things change at the ports. The latency is 39 cycles
+instead of 36, still fixed and within the 40 that the requirements allow, and
+live line 0 has its reference only when the last beats of reference lines 0
+and 1 are accepted at least six cycles before its first beat, one more than
+released (Reading and the no-reference decision). TREADY rises and falls at
+the same edges as released for every input.
+
+The grade is the released RTL with the define ``JDC_1250``, which
+``design_1250.json`` sets and the grade's flow passes to synthesis. Without
+the define the RTL is release 1.4's, and releases 1.2 to 1.4 rebuild to the
+same databases. Sign-off holds the grade to its own limits (the released
+ones with clk at 800 ps and the SRAM powers scaled by 1.25/1.125 to 4.45,
+3.34 and 2.23 mW) and to release 1.4's ports, pins, pin order and outline.
+
+Where the release misses at 800 ps
+----------------------------------
+
+Release 1.4's routed database, timed at 800 ps with its own parasitics,
+fails 1,025 endpoints at SS, worst -82.2 ps (run G1). Every unit that repair
+had brought to the edge of 888.9 ps misses by up to the period's 88.9 ps.
+Only two classes have a cause that a register at the pins removes: the ring
+SRAMs' inputs, behind a line-beat compare, the window issue and an address
+add, and the ring's read data, with 327 ps of wire from the four slots to the
+capture. The multipliers of the correlator, resampler and deblur, the peak
+search's tournament and the fit dividers miss by depth (20 to 23 levels), and
+the clock-gate enables by the reset's buffer tree. Synthesis at a tighter
+target alone changes nothing (71,846 cells at 720 ps as at 800 ps), because
+ABC maps every path up to its own worst delay.
+
+RTL changes
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Unit
+     - Change
+     - Cycles
+   * - reference ring
+     - Each SRAM's enable, write flag and address come from registers of its
+       own, and the write data from one register for both SRAMs of a slot,
+       clocked through a gate of its own only for that slot's beats. Reads
+       and writes both pass the registers, so their schedule against each
+       other is as released.
+     - seed loop 12 of 13 (released 11)
+   * - reference ring
+     - The alignment select and each lane's slot are decoded one-hot into
+       registers ahead of use, the next read address is added after its
+       register, the window-0 time is registered from beat 2041, line start
+       comes from the ingress's register, and TREADY's room tests use the
+       present count for each direction of the update.
+     - none
+   * - line delay
+     - Every input of the 64 x 64 SRAM comes from a register, so every read
+       and write is one cycle later.
+     - latency +1
+   * - interpolator
+     - Each tap is multiplied as six radix-4 Booth rows kept in carry-save
+       form, and the final sum is split over two cycles.
+     - latency +1
+   * - deblur
+     - The same arithmetic. The next pair's terms join in cycle 37, and the
+       output register is loaded in cycle 39.
+     - latency +1
+   * - correlator
+     - The input registers hold the odd multiples 1 to 15 of each live byte,
+       so a product by a reference nibble is a selection. Stage 1 adds the
+       pair's two low-nibble products and its two high-nibble products, and
+       stage 2 adds two terms instead of four.
+     - none
+   * - peak search
+     - Each cycle of the tournament compares every pair among four
+       candidates once, in the released tie order, and selects the winner
+       one-hot.
+     - none
+   * - fit dividers
+     - Stage 1 forms 3d, 5d and 7d, and stage 2 compares 8n with all eight
+       multiples of d at once, in place of two subtractions in series.
+     - none
+   * - clock gates
+     - Every gate ORs ``gate_reset`` into its enable, a net of its own formed
+       in the top from the reset synchronizer's second stage with the same
+       ``test_mode`` bypass. The resampler's table gate and the deblur's
+       coefficient gates open from flops of their own. The synchronizer
+       keeps its hierarchy through synthesis, so the two reset nets stay
+       apart.
+     - none
+
+The SRAM input registers take the seed loop's spare cycle. Cycle 0 is as in
+the released schedule. The SRAMs sample the first address pair of window
+``k + 2`` in cycle 12 and the read data is registered in cycle 13, and the
+data is aligned on the window's first pair in cycle 17 as released. (The
+released RTL already aligns in cycle 17. The table in Seed loop schedule
+shows alignment in cycle 14, which the RTL never did.) The ring's loop
+assertion counts to the SRAM sample and fails above 13 cycles, and it
+measures 12 on every window of every bench run. The window-0 read is taken in
+cycle 2045 of the line before, the last read of window 127 in cycles 2029 to
+2031, and a beat accepted in cycle 2035 is written in cycle 2038, so the
+TREADY-low window of cycles 2036 to 2043 still covers every beat that could
+meet a read. Back-to-back lines have window 0's data two cycles before the
+line starts (three in the release).
+
+The pixel path of the grade takes 39 cycles. The window's shift is known in
+cycle 26 as released. The line delay's first address is registered in cycle
+27 and sampled in 28, the working interpolator table is copied as the line's
+first pair enters cycle 29, the interpolated pairs leave in cycle 34, and the
+deblur takes cycles 35 to 39. The deblur still captures its coefficients in
+cycle 32, so register writes wait over the same span as released, and it
+moves them to a working copy in cycle 34.
+
+Each new assertion holds a precomputed signal equal to its released form in
+every cycle, and each was seen to fire on a broken copy. The locked bench
+passes unchanged on the grade's RTL.
+
+Implementation
+--------------
+
+The grade's flow runs in ``build/grade/flow`` with the released floorplan,
+pin, macro and grid scripts and settings, so its outline and pins equal
+release 1.4's. Its settings differ only where the period does: clk at 800 ps
+in the func SDC, synthesis with the define, a delay target of 700 ps, and
+ABC's default script without its ``dc2`` step, which rebuilds the fast adders
+as ripple-like chains (a 21-bit accumulator alone maps at 482 ps with it and
+340 ps without). The grade builds in what releases 1.3 and 1.4 added by ECO,
+as stages before routing: every scan_out gated by ``test_mode`` in the scan
+stage, and spare groups and decap fill to the plan of Spare gates and decap
+fill (at least 80 groups, every standard cell within 50 um of one, at least
+220 pF at TT).
+
+The grade synthesizes to 66,820 cells with 11,263 flip-flops (release 1.4:
+71,846 and 10,082). The new registers add 1,181 flip-flops, and the shorter
+arithmetic more than pays for their area, so the cell area is 10,186 um2 at
+scan area against 10,206 um2, and the starting utilization in the released
+core is 54.62% (54.67% released).
+
+The added flip-flops are clock sinks near the ring SRAMs and in the pixel
+path, which are the far end of the tree from the southwest clock pin. The
+released tree had 345.2 ps of insertion delay at SS against the 350 ps limit
+(run F19), so the grade's tree is built with the released settings and
+judged at the first clock tree run against 350 ps and 80 ps of skew at
+every corner.
+
+Static IR drop scales with power. Release 1.4 dropped 0.89% at 71.6 mW (run
+F19). Dynamic power rises with the clock by 1.25/1.125 and the SRAM figures
+by the same factor, so the grade's workload is expected near 80 mW and its
+drop near 1.0%, which is 1.25% at 1.25 times the peak, against the 3% per
+rail that the requirements allow there (2.4% at the workload, as the check
+runs).
