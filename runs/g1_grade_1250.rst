@@ -145,3 +145,69 @@ tournament and the fit dividers miss by depth, at 20 to 23 levels. The
 clock-gate enables miss because the synchronized core reset reaches every
 gate through a long buffer tree and a gate's clock pin is early by its
 branch.
+
+G2 and G3: the released flow at 800 ps
+======================================
+
+Before the grade had a flow of its own, each trial ran release 1.2's flow in
+a clone of the named commit with the grade's values on make's command line
+(``CLOCK_PERIOD_PS=800``, the grade's func SDC, ``RTL_DEFINES=JDC_1250``
+where the RTL had grade code), 4 or 6 threads. The flow's repair after
+detailed placement (``repair_timing -setup -setup_margin 15 -repair_tns
+100``) shows how far placement lands from the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 14 12 24
+
+   * - Run
+     - RTL and synthesis
+     - Cells
+     - Before repair (ps)
+     - Result
+   * - F19
+     - release 1.4 at 888.9 ps, for comparison
+     - 71,846
+     - -96.3, 509 endpoints
+     - +14.8 ps after placement repair
+   * - G0
+     - release 1.4 RTL at 800 ps, synthesis target 720 ps
+     - 71,846
+     - -229.2, 1,117 endpoints
+     - stopped after 30 minutes in the repair's first pass
+   * - G2
+     - grade RTL of the ring and pixel path (cbf266d), target 700 ps
+     - 66,201
+     - -169.9, 635 endpoints
+     - stopped in the repair's first pass; worst in the peak search
+   * - G3
+     - every grade change (ca3d196) and ABC without ``dc2`` (74aeb6f),
+       target 700 ps
+     - 66,820
+     - +38.3, none
+     - no repair needed after placement
+
+G0 shows that the flow alone cannot reach 800 ps: synthesis at 720 ps gives
+the same netlist as at 800 ps, and the repair makes no headway on 1,117
+endpoints. With the ring and pixel changes (G2) the worst paths move to the
+peak search and the correlator. In G3, with the measurement path's changes
+and ABC's script without ``dc2``, the placed design meets 800 ps with 38.3 ps
+to spare before any repair.
+
+G3 went on through the clock tree and global routing:
+
+::
+
+    root balance pass 2: target 321.0 ps, 0 delay buffers added, latest sinks of the branches 313.1 to 351.0 ps
+    (4_cts)  worst slack max 22.2   worst slack min 0.8
+    global route, after_repair:
+    worst slack max -58.8
+    tns max -130.0
+    worst slack min -29.0
+
+The tree's branches end 313.1 to 351.0 ps after the clock pin before routing,
+as in release 1.2 (F19: 312.9 to 355.7 ps). Global routing has no overflow
+(M2 at 43% of its resource, the highest). At global route F19 read -95.3 ps
+with -6,671 ps of TNS and was signed off at +6.7 ps after detailed routing
+and the ECO, so G3's -58.8 ps over a few endpoints (-130 ps of TNS) is
+within what detailed routing and the ECO recover.
