@@ -181,7 +181,7 @@ detailed placement (``repair_timing -setup -setup_margin 15 -repair_tns
      - -169.9, 635 endpoints
      - stopped in the repair's first pass; worst in the peak search
    * - G3
-     - every grade change (ca3d196) and ABC without ``dc2`` (74aeb6f),
+     - every grade change (ca3d196) and ABC without ``dc2`` (a97892e),
        target 700 ps
      - 66,820
      - +38.3, none
