@@ -12,8 +12,10 @@ foreach lib $::env(MACRO_LIBS) {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# RTL
-read_slang --top $::env(DESIGN) --ignore-assertions --keep-hierarchy {*}$::env(RTL_FILES)
+# RTL, with the defines of a grade (none for the released block)
+set defines {}
+foreach define $::env(RTL_DEFINES) { lappend defines -D $define }
+read_slang --top $::env(DESIGN) --ignore-assertions --keep-hierarchy {*}$defines {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
 # The clock gates of jdc_clock_gate are part of the design, not logic to optimize
