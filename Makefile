@@ -154,6 +154,9 @@ include flow/eco1.mk
 # ECO 2 on release 1.3: scan outputs held low in func mode
 include flow/eco2.mk
 
+# The 1.25 GHz grade, in its own folder with its own settings
+include flow/grade.mk
+
 # Project checks that need only the sources
 test-model:
 	$(PYTHON) -m pytest -q model

@@ -80,10 +80,20 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set target [expr {100.0 * $::env(CORE_UTILIZATION)}]
 note [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2)" $utilization $cell_area $macro_area]
+
+# A grade in the released outline starts above the target, so
+# CHECK_START_UTILIZATION=report gives its figure without holding it there
+set start_check [expr {[info exists ::env(CHECK_START_UTILIZATION)] ? $::env(CHECK_START_UTILIZATION) : "judge"}]
+if {$start_check ni {judge report}} {
+  puts "FAIL: CHECK_START_UTILIZATION is $start_check, not judge or report"
+  exit 1
+}
 if {$stage ne "floorplan"} {
   if {$utilization > $target + 15.0} {
     fail [format "utilization %.2f%% grew more than 15 points over %.0f%% in repair" $utilization $target]
   }
+} elseif {$start_check eq "report"} {
+  note [format "starting utilization %.2f%%, reported only (%+.2f points from %.0f%%)" $utilization [expr {$utilization - $target}] $target]
 } elseif {abs($utilization - $target) > 1.0} {
   fail [format "utilization %.2f%% is not within 1 point of %.0f%%" $utilization $target]
 }

@@ -4,6 +4,7 @@
 #        scripts/four_state_reset.sh --netlist NETLIST      a gate-level netlist
 #   then --patch PATCH   apply PATCH to a copy of the bench in the work folder
 #        --work FOLDER   work folder (default build/four_state/rtl or build/four_state/netlist)
+#        --design FILE   RTL files and defines of an RTL run (default design.json)
 # An unknown condition of an if statement takes the else branch in RTL simulation, which
 # can hide a flop that never resets; the gate-level run has no such blind spot.
 set -euo pipefail
@@ -24,6 +25,7 @@ if [ $# -gt 0 ] && [[ $1 != --* ]]; then
 fi
 patch_file=
 work=build/four_state/${mode#--}
+design=design.json
 while [ $# -gt 0 ]; do
   case "$1" in
     --patch)
@@ -36,6 +38,11 @@ while [ $# -gt 0 ]; do
       work=$2
       shift 2
       ;;
+    --design)
+      [ $# -ge 2 ] || fail "--design needs a design file"
+      design=$2
+      shift 2
+      ;;
     *)
       fail "unknown option $1"
       ;;
@@ -44,9 +51,13 @@ done
 mkdir -p "$work"
 
 command -v iverilog > /dev/null || fail "iverilog not found"
+defines=
 case "$mode" in
   --rtl)
-    files=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in json.load(open("design.json"))["files"]))' "$source_path")
+    [ -f "$design" ] || fail "missing design file $design"
+    files=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in json.load(open(sys.argv[2]))["files"]))' "$source_path" "$design")
+    defines=$(python3 -c 'import json, sys; print(" ".join("-D" + name for name in json.load(open(sys.argv[1])).get("defines", [])))' "$design")
+    echo "four-state RTL of $design${defines:+ with $defines}"
     cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
     ;;
   --netlist)
@@ -78,7 +89,7 @@ if [ -n "$patch_file" ]; then
 fi
 
 # The RTL run uses the cell file as shipped; Icarus skips the timing paths it does not support
-iverilog -g2012 -o "$work/xcheck.vvp" -s jdc_reset_xcheck_tb "$bench" $files sim/*.v $cells \
+iverilog -g2012 $defines -o "$work/xcheck.vvp" -s jdc_reset_xcheck_tb "$bench" $files sim/*.v $cells \
   > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "does not compile"; }
 timeout 1200 vvp -n "$work/xcheck.vvp" > "$work/run.log" 2>&1 || true
 tail -n 12 "$work/run.log"
