@@ -165,10 +165,11 @@ four-state: $(FLOW_DIR)/1_synth.v
 	scripts/four_state_reset.sh --rtl
 	scripts/four_state_reset.sh --netlist $(FLOW_DIR)/1_synth.v
 
-# Sign-off's function checks on the RTL and the bench, and the ECO's
-# configuration against the lock
+# Sign-off's function checks on the RTL and the bench, of the released block
+# and of the 1.25 GHz grade, and the ECOs' configurations against the lock
 ci-function:
 	signoff run signoff/jdc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/jdc_1250.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-grade
 	signoff run signoff/jdc_eco1.toml --only lock,design -j $(THREADS) --out build/signoff/ci-eco1
 	signoff run signoff/jdc_eco2.toml --only lock,design -j $(THREADS) --out build/signoff/ci-eco2
 

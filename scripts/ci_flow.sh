@@ -1,6 +1,7 @@
 #!/bin/bash
 # Flow part of CI: synthesis through global placement with its checks, then
-# sign-off's early run on the placed database. Fails on the first error.
+# sign-off's early run on the placed database, for release 1.2's flow and the
+# 1.25 GHz grade's side by side. Fails when either fails.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,5 +14,29 @@ for tool in yosys openroad signoff make python3; do
 done
 
 # Placement here checks constraints, macros, supplies and chains, not slack, so
-# it runs without the timing-driven passes, which take most of its time.
-timeout 9000 make THREADS="$threads" GPL_TIMING_DRIVEN=0 ci-flow
+# it runs without the timing-driven passes, which take most of its time. The
+# macro views come first, since both flows read them.
+make views
+half=$(( threads > 1 ? threads / 2 : 1 ))
+mkdir -p build
+start=$(date +%s)
+timeout 9000 make THREADS="$half" GPL_TIMING_DRIVEN=0 ci-flow > build/ci-flow.log 2>&1 &
+released=$!
+timeout 9000 make THREADS="$half" GPL_TIMING_DRIVEN=0 grade-ci-flow > build/grade-ci-flow.log 2>&1 &
+grade=$!
+
+# Each flow's checks, and the end of its log when it failed
+status=0
+for flow in released grade; do
+  pid=${!flow}
+  log=build/$([ $flow = grade ] && echo grade-)ci-flow.log
+  result=0
+  wait "$pid" || result=$?
+  echo "== $flow flow: exit $result after $(( $(date +%s) - start )) s ($log)"
+  grep -E "^(FAIL|check_flow|check_floorplan|SIGNOFF)|^ +(utilization|starting utilization)" "$log" || true
+  if [ $result -ne 0 ]; then
+    tail -n 40 "$log"
+    status=1
+  fi
+done
+exit $status
