@@ -13,6 +13,15 @@ synth = "$grade_dir/1_synth.v"
 odb = "$grade_dir/6_final.odb"
 gds = "$grade_dir/6_final.gds"
 
+# Modes, each with its own SDC
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/jdc_1250_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/jdc_shift.sdc"]
+
 # The grade replaces release 1.4 in any slot of the chip, so its ports, pin
 # shapes, pin order and outline must equal release 1.4's final database
 [frozen]

@@ -13,6 +13,15 @@ synth = "build/flow/1_synth.v"
 odb = "$eco_dir/6_final.odb"
 gds = "$eco_dir/6_final.gds"
 
+# Modes, each with its own SDC
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/jdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/jdc_shift.sdc"]
+
 # The start is release 1.2's routed database before fill, as make builds it
 [frozen]
 start = "build/flow/5_3_eco.odb"

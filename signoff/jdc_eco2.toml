@@ -14,6 +14,15 @@ synth = "build/flow/1_synth.v"
 odb = "$eco2_dir/6_final.odb"
 gds = "$eco2_dir/6_final.gds"
 
+# Modes, each with its own SDC
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/jdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/jdc_shift.sdc"]
+
 # The start is release 1.3's final database, as make builds it
 [frozen]
 start = "$start_dir/6_final.odb"
