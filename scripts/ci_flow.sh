@@ -18,24 +18,22 @@ done
 # macro views come first, since both flows read them.
 make views
 half=$(( threads > 1 ? threads / 2 : 1 ))
-mkdir -p build
+logs=(build/ci-flow.log build/grade-ci-flow.log)
 start=$(date +%s)
-timeout 9000 make THREADS="$half" GPL_TIMING_DRIVEN=0 ci-flow > build/ci-flow.log 2>&1 &
-released=$!
-timeout 9000 make THREADS="$half" GPL_TIMING_DRIVEN=0 grade-ci-flow > build/grade-ci-flow.log 2>&1 &
-grade=$!
+timeout 9000 make THREADS="$half" GPL_TIMING_DRIVEN=0 ci-flow > "${logs[0]}" 2>&1 &
+pids=($!)
+timeout 9000 make THREADS="$half" GPL_TIMING_DRIVEN=0 grade-ci-flow > "${logs[1]}" 2>&1 &
+pids+=($!)
 
 # Each flow's checks, and the end of its log when it failed
 status=0
-for flow in released grade; do
-  pid=${!flow}
-  log=build/$([ $flow = grade ] && echo grade-)ci-flow.log
+for index in 0 1; do
   result=0
-  wait "$pid" || result=$?
-  echo "== $flow flow: exit $result after $(( $(date +%s) - start )) s ($log)"
-  grep -E "^(FAIL|check_flow|check_floorplan|SIGNOFF)|^ +(utilization|starting utilization)" "$log" || true
+  wait "${pids[$index]}" || result=$?
+  echo "== ${logs[$index]}: exit $result after $(( $(date +%s) - start )) s"
+  grep -E "^(FAIL|check_flow|check_floorplan|SIGNOFF)|^ +(utilization|starting utilization)" "${logs[$index]}" || true
   if [ $result -ne 0 ]; then
-    tail -n 40 "$log"
+    tail -n 40 "${logs[$index]}"
     status=1
   fi
 done
