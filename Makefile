@@ -183,22 +183,32 @@ ci: test-model test-flow-procs ci-function
 	$(MAKE) four-state
 
 # Everything from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks, of release 1.2, then of ECO 1 and ECO 2. The ECOs'
-# databases, GDS and hand-off views are built in the background while
+# project's own checks, of release 1.2, of ECO 1 and ECO 2, and of the
+# 1.25 GHz grade. The grade's flow is the longest, so its build starts first,
+# in the background on GRADE_THREADS, beside release 1.2's on THREADS. The
+# ECOs' databases, GDS and hand-off views are built in the background while
 # release 1.2 is signed off, since each sign-off waits on tools that use few
-# threads; each ECO's sign-off waits for its build. Every step runs even when
-# an earlier one fails, and the target fails at the end if any did; each
-# step's exit code and time go to build/signoff-steps.txt, and the background
-# builds log to build/eco-builds.log. RECORD=1 writes runs/signoff.csv from
-# the three runs.
+# threads; each background build's sign-off waits for it. Every step runs
+# even when an earlier one fails, and the target fails at the end if any did;
+# each step's exit code and time go to build/signoff-steps.txt, and the
+# background builds log to build/eco-builds.log and build/grade-build.log.
+# RECORD=1 writes runs/signoff.csv from the four runs.
 SIGNOFF_JOBS ?= 6
+GRADE_THREADS ?= 6
 SIGNOFF_STEPS := signoff-jdc check-skew scan-flush four-state vt-share check-floorplan check-handoff \
   signoff-jdc_eco1 eco1-check-skew eco1-scan-flush eco1-four-state eco1-vt-share eco1-check-floorplan \
   eco1-check-handoff eco1-figures \
   signoff-jdc_eco2 eco2-check-skew eco2-scan-flush eco2-four-state eco2-vt-share eco2-check-floorplan \
-  eco2-check-handoff eco2-figures eco2-scan-out-paths
-signoff: gds handoff
-	@: > build/signoff-steps.txt; rm -f build/eco1-built build/eco2-built; status=0; \
+  eco2-check-handoff eco2-figures eco2-scan-out-paths \
+  signoff-jdc_1250 grade-check-skew grade-scan-flush grade-four-state grade-vt-share grade-check-floorplan \
+  grade-check-handoff grade-figures
+signoff: views
+	@: > build/signoff-steps.txt; rm -f build/eco1-built build/eco2-built build/grade-built; status=0; \
+	( start=$$(date +%s); $(MAKE) THREADS=$(GRADE_THREADS) grade-gds grade-handoff; rc=$$?; \
+	  echo "grade-build $$rc $$(( $$(date +%s) - start )) s" >> build/signoff-steps.txt; echo $$rc > build/grade-built \
+	) > build/grade-build.log 2>&1 & \
+	start=$$(date +%s); $(MAKE) gds handoff; rc=$$?; \
+	echo "jdc-build $$rc $$(( $$(date +%s) - start )) s" >> build/signoff-steps.txt; [ $$rc -eq 0 ] || status=1; \
 	( start=$$(date +%s); $(MAKE) eco1-gds eco1-handoff; rc=$$?; \
 	  echo "eco1-build $$rc $$(( $$(date +%s) - start )) s" >> build/signoff-steps.txt; echo $$rc > build/eco1-built; \
 	  start=$$(date +%s); $(MAKE) eco2-gds eco2-handoff; rc=$$?; \
@@ -206,9 +216,13 @@ signoff: gds handoff
 	) > build/eco-builds.log 2>&1 & \
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in \
-	    signoff-jdc_eco*) built=build/$${step#signoff-jdc_}-built; \
-	      while [ ! -f $$built ]; do sleep 30; done; [ "$$(cat $$built)" = 0 ] || status=1 ;; \
+	    signoff-jdc_eco*) built=build/$${step#signoff-jdc_}-built ;; \
+	    signoff-jdc_1250) built=build/grade-built ;; \
+	    *) built= ;; \
 	  esac; \
+	  if [ -n "$$built" ]; then \
+	    while [ ! -f $$built ]; do sleep 30; done; [ "$$(cat $$built)" = 0 ] || status=1; \
+	  fi; \
 	  start=$$(date +%s); \
 	  case $$step in \
 	    signoff-*) signoff run signoff/$${step#signoff-}.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) ;; \
