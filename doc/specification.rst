@@ -1695,3 +1695,156 @@ stage. The checker's other markers lie on release 1.2's own wiring at the
 edges of its tiles (record M1) and are counted. No cell is added, moved,
 removed or resized, and no base layer changes, which sign-off's frozen check
 holds to.
+
+Flow of the 1.25 GHz grade
+==========================
+
+The 1.25 GHz grade (``jdc_1250``) is the block with its core clock at 800 ps
+and the RTL changes under the define ``JDC_1250``. Everything that the chip
+sees is release 1.4's. The grade is built by release 1.2's stage scripts in a
+folder of its own (``build/grade/flow``) with its own settings
+(``flow/settings_1250.mk``): the func SDC ``jdc_1250_func.sdc``, synthesis
+with the design file's define and mapped for 700 ps at SS (release 1.2 maps
+for 800 ps at 888.9 ps), and the repair margins, which stay release 1.2's
+until a routed grade database measures its own loss. The floorplan, pin,
+macro and grid scripts and their settings are release 1.2's, so the outline,
+ports, pin shapes and pin order are those of release 1.4, which sign-off's
+frozen check holds the grade to.
+
+Release 1.4's scan output gates and release 1.3's spare groups and decap are
+stages of the grade's flow before routing, not ECOs. Release 1.2's stage
+scripts read and write fixed names in their folder, so where a grade stage
+follows one of them, that stage's database is moved to a name of its own and
+the grade stage writes the name that the next stage reads.
+
+.. list-table:: Stages of the grade's flow, in order
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Stage
+     - Script
+     - Database written
+   * - synthesis
+     - ``1_synth.tcl``
+     - ``1_synth.v``
+   * - floorplan and power grid
+     - ``2_1_floorplan.tcl``, ``2_2_pdn.tcl``
+     - ``2_floorplan.odb``
+   * - scan flip-flops
+     - ``3_1_scan.tcl``
+     - ``3_1_1_scan.odb``
+   * - scan output gates
+     - ``grade_1_scan_gates.tcl``
+     - ``3_1_scan.odb``
+   * - global placement, chains stitched
+     - ``3_2_global_place.tcl``
+     - ``3_2_global_place.odb``
+   * - repair and detailed placement
+     - ``3_3_detail_place.tcl``
+     - ``3_3_detail_place.odb``
+   * - spare groups
+     - ``grade_2_spares.tcl``
+     - ``3_place.odb``
+   * - clock tree
+     - ``4_1_cts.tcl``
+     - ``4_1_cts.odb``
+   * - chains restitched, repair
+     - ``4_2_cts_repair.tcl``
+     - ``4_2_cts_repair.odb``
+   * - spare flip-flops
+     - ``grade_3_spare_flops.tcl``
+     - ``4_cts.odb``
+   * - global route and repair
+     - ``5_1_global_route.tcl``
+     - ``5_1_1_global_route.odb``
+   * - decap fill
+     - ``grade_4_decap.tcl``
+     - ``5_1_global_route.odb``
+   * - detailed route, timing ECO, fill, final
+     - release 1.2's
+     - ``5_2_detail_route.odb`` to ``6_final.odb``
+
+Scan output gates
+-----------------
+
+Each ``scan_out`` is the AND of its chain's end and ``test_mode``, as in
+release 1.4 (Scan outputs in func mode). In the grade the gate, an
+``AND2x2``, takes the place of the port's output buffer instead of standing in
+front of it. The stitch after global placement and the restitch after the
+clock tree take the cell that drives ``scan_out`` as the chain's last stage
+and move its A pin to the chain's new end, so a gate in front of the buffer
+would be bypassed by the restitch. With the chain end on A and ``test_mode``
+on B, both stitches keep the gate. Until the chains are stitched, A stays on
+the RTL's tie-low.
+
+Spare groups
+------------
+
+The groups are placed after detailed placement by release 1.3's targets,
+group and radius (Spare groups, Placement). Nothing is routed yet, so the
+checks against release 1.2's M1 and M2 and the tie route with held nets are
+not needed, and the tie nets are routed with every other net. Every spare is
+placed FIRM, so the tree and the repairs legalize around it, and every spare
+but the flip-flop, with every tie net, is dont_touch, so no repair sizes or
+buffers them. A dont_touch flip-flop would stop the tree builder (ODB-0370).
+
+The spare flip-flop goes in after the post-tree repair. The restitch in that
+repair checks that its chains hold every scan flip-flop of the block, and a
+spare one is on no chain. Until then a hard placement blockage holds its
+place, and ``grade_3_spare_flops.tcl`` puts the flip-flop there with its
+inputs on the group's tie net.
+
+Decap fill
+----------
+
+The decaps go into the gaps after global routing, by release 1.3's rule (Decap
+fill), and the router then routes around them. The timing ECO after detailed
+routing adds about 1,000 hold cells of 4 to 7 sites and legalizes them with
+every other cell locked, so a gap of 60 sites or more keeps its first 8 sites
+free (settings ``DECAP_RESERVE_GAP`` and ``DECAP_RESERVE_SITES``). On a
+placed database of release 1.2 with spare groups from the grade's stage, a
+fill without this reserve gave 240.8 pF, and one with it 235.3 pF and 2,765
+free places. Fillers take the sites left after the ECO, as in release 1.2.
+
+Checks
+------
+
+The grade's cells start above 54% in release 1.2's outline, so the floorplan
+check reports the starting utilization without holding it to 54%
+(``CHECK_START_UTILIZATION=report``). The other floorplan rules, the clock
+skew and insertion delay, SLVT share, scan flush with the scan-out-zero steps,
+the four-state reset with all 16 scan outputs (on the RTL with ``JDC_1250``,
+the synthesized and the final netlists), the hand-off read-back and the spare
+and decap figures against the plan are the same as for the ECOs
+(``make grade-check-skew`` and the other ``grade-`` targets).
+
+.. list-table:: The grade's flow through the spare stage (4 threads, on the released RTL, placement parasitics)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - cells after synthesis at 700 ps
+     - 71,846
+   * - starting utilization
+     - 54.69%
+   * - worst setup at SS after placement repair
+     - -3.8 ps (TNS -14.4 ps)
+   * - utilization after the spare groups
+     - 56.76%
+   * - spare groups
+     - 133 of 133 targets (105 in tiles, 28 for control flip-flops)
+   * - farthest spare cell from its target
+     - 3.3 um
+   * - farthest standard cell from a group
+     - 20.7 um
+   * - scan gates traced from chain end and ``test_mode``
+     - 16 of 16
+   * - decap at TT, filled on this database before the tree (estimate)
+     - 228.3 pF
+
+Detailed placement took 44 minutes of the 55. The clock tree, routing and
+final stages, and every check on a final database, have not run for the grade
+yet. The decap figure is taken before the clock tree, whose buffers and hold
+cells will take some of those sites, so the routed figure will be lower, and
+the plan's 220 pF is at risk in the grade's outline.

@@ -414,17 +414,19 @@ four-state one on the RTL and the synthesized netlist in ``make ci``):
   cycles that follow 64 cycles after both resets. The base bench checks
   ``scan_out[0]`` only, which the RTL ties low. ECO 2's step applies
   eco/four_state_scan_out.patch to a copy, which adds all 16 ``scan_out``
-  bits and also fails a bit that reads 1.
+  bits and also fails a bit that reads 1. The grade's step does the same,
+  and its RTL run takes the files and defines of design_1250.json
+  (``--design``), so the RTL is compiled with ``JDC_1250``.
 * ``scripts/scan_flush.sh`` shifts a 0011 pattern, each chain a step apart,
   through every chain of the final netlist (chain lengths from the database)
   and checks 64 bits at each ``scan_out``. With the clocks then stopped it
   lowers ``scan_en`` with ``test_mode`` high (capture) and raises it again
   (the unload strobe), and every ``scan_out`` must keep its chain end's bit.
-  ECO 2's step passes ``--scan-out-zero``, with which the bench also lowers
-  ``test_mode`` and wants every ``scan_out`` at 0. Two more shift edges turn
-  every chain end's bit over and the steps repeat, so a port that follows its
-  chain end in func mode, or is gated by ``scan_en``, fails whichever bit its
-  chain ends on.
+  ECO 2's step and the grade's pass ``--scan-out-zero``, with which the bench
+  also lowers ``test_mode`` and wants every ``scan_out`` at 0. Two more shift
+  edges turn every chain end's bit over and the steps repeat, so a port that
+  follows its chain end in func mode, or is gated by ``scan_en``, fails
+  whichever bit its chain ends on.
 
 Both were seen to fail: the patched four-state bench and the flush bench
 with ``--scan-out-zero`` on release 1.3's final netlist (all 16 bits each),

@@ -84,6 +84,10 @@ only, so figures on SRAM paths, power and IR are estimates.
   36).
 - Spare groups whose tie net would not route clean were removed, so some
   tiles keep fewer groups than the plan's targets (record X1 to X12).
+- The 1.25 GHz grade's flow has run through its spare stage only, on the
+  released RTL (specification, Flow of the 1.25 GHz grade). A decap fill of
+  that database gave 228.3 pF before the clock tree, so the routed figure may
+  fall under the plan's 220 pF.
 
 ## Tools
 
@@ -99,10 +103,14 @@ machine's `signoff` command, which it does not contain; only that command's
 
 `.ci/run` calls it: the model's tests, the tclsh test of the repair
 constraints, sign-off's lock, design, bench, coverage and mutant checks on
-`jdc` and its lock and design checks on `jdc_eco1` and `jdc_eco2`, the flow
-through global placement with its own checks and `signoff run --early`, and
-the four-state reset simulation on the RTL and the synthesized netlist. A
-clean clone took 7.6 minutes on 8 threads (commit `9826ba0`).
+`jdc` and on the 1.25 GHz grade `jdc_1250`, and its lock and design checks on
+`jdc_eco1` and `jdc_eco2`, the flows of release 1.2 and of the grade through
+global placement, side by side on half the threads each, with their own
+checks and `signoff run --early`, and the four-state reset simulation on the
+RTL and the synthesized netlist. A clean clone took 7.6 minutes on 8 threads
+before the grade joined (commit `9826ba0`). With the grade, `make ci
+THREADS=4` on a clean build folder took 15.7 minutes, of which the two flows
+side by side took 6.6.
 
 ## Build and sign-off
 
@@ -110,14 +118,23 @@ clean clone took 7.6 minutes on 8 threads (commit `9826ba0`).
 into build/flow/, and `make handoff` writes the hand-off views (integration
 notes) into build/flow/handoff/. `make eco1` and `make eco2` build releases
 1.3 and 1.4 on top, into build/eco1/flow/ and build/eco2/flow/, each with its
-`-gds` and `-handoff` targets. `make signoff` rebuilds everything from a clean
-checkout, signs off the three databases (signoff/jdc.toml, jdc_eco1.toml,
-jdc_eco2.toml) and runs the project scripts on each: skew and insertion delay
-at three corners, scan flush, four-state reset, SLVT share, floorplan rules,
-hand-off read-back, and for the ECOs their figures, the four-state bench with
-all scan outputs (the patch in eco/) and the shift-mode scan output table. It
-fails at the end if any step failed; `RECORD=1` writes runs/signoff.csv. A
-stage rebuilds when its inputs' content changes.
+`-gds` and `-handoff` targets. `make grade` builds the 1.25 GHz grade into
+build/grade/flow/ with its own settings (flow/settings_1250.mk), its scan
+output gates, spare groups and decap being stages before routing
+(specification, Flow of the 1.25 GHz grade). `grade-synth` to `grade-route`
+stop on the way, and `grade-gds` and `grade-handoff` write its GDS and
+hand-off views. `make signoff` rebuilds
+everything from a clean checkout, the grade's build first in the background
+on `GRADE_THREADS` (6), signs off the four databases (signoff/jdc.toml,
+jdc_eco1.toml, jdc_eco2.toml, jdc_1250.toml) and runs the project scripts on
+each: skew and insertion delay at three corners, scan flush, four-state
+reset, SLVT share, floorplan rules, hand-off read-back, and for the ECOs and
+the grade their spare and decap figures and the four-state bench with all
+scan outputs (the patch in eco/), and for ECO 2 the shift-mode scan output
+table. Each of these is also a target of its own (`eco1-figures`,
+`grade-check-skew` and so on). It fails at the end if any step failed;
+`RECORD=1` writes runs/signoff.csv. A stage rebuilds when its inputs' content
+changes.
 
 ## Folders
 
