@@ -188,7 +188,8 @@ ci: test-model test-flow-procs ci-function
 # in the background on GRADE_THREADS, beside release 1.2's on THREADS. The
 # ECOs' databases, GDS and hand-off views are built in the background while
 # release 1.2 is signed off, since each sign-off waits on tools that use few
-# threads; each background build's sign-off waits for it. Every step runs
+# threads; each background build's sign-off waits for it, and the grade's also
+# for ECO 2, whose final database its frozen check compares. Every step runs
 # even when an earlier one fails, and the target fails at the end if any did;
 # each step's exit code and time go to build/signoff-steps.txt, and the
 # background builds log to build/eco-builds.log and build/grade-build.log.
@@ -217,12 +218,12 @@ signoff: views
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in \
 	    signoff-jdc_eco*) built=build/$${step#signoff-jdc_}-built ;; \
-	    signoff-jdc_1250) built=build/grade-built ;; \
+	    signoff-jdc_1250) built="build/grade-built build/eco2-built" ;; \
 	    *) built= ;; \
 	  esac; \
-	  if [ -n "$$built" ]; then \
-	    while [ ! -f $$built ]; do sleep 30; done; [ "$$(cat $$built)" = 0 ] || status=1; \
-	  fi; \
+	  for flag in $$built; do \
+	    while [ ! -f $$flag ]; do sleep 30; done; [ "$$(cat $$flag)" = 0 ] || status=1; \
+	  done; \
 	  start=$$(date +%s); \
 	  case $$step in \
 	    signoff-*) signoff run signoff/$${step#signoff-}.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) ;; \
