@@ -35,6 +35,13 @@ export SCAN_GATE_CELL := AND2x2_ASAP7_75t_L
 export SCAN_GATE_PINS := A B Y
 GRADE_SCAN_GATE_SETTINGS := SCAN_CHAINS SCAN_GATE_SIGNAL SCAN_GATE_CELL SCAN_GATE_PINS PORT_BUFFER
 
+# Placement density. Global placement scales its target by the area that its
+# timing-driven repair adds. Release 1.2's first pass added 4.3% and ran at
+# 0.645 (run F19), but the grade's removes 2.2% and ran at 0.615, and in run
+# G4 the last iterations then spread the cells (HPWL +31%) and left -293 ps.
+# 0.65 gives the grade the release's working density.
+$(GRADE_DIR)/%: export PLACE_DENSITY := 0.65
+
 # Repair margins, release 1.2's until a routed grade database measures its
 # own loss from placement to routing
 $(GRADE_DIR)/%: export SETUP_MARGIN_PS     := 15
