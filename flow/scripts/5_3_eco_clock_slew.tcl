@@ -39,7 +39,8 @@ foreach pin [all_registers -clock_pins] {
   set net [get_nets -of_objects $pin]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} { error "[get_full_name $pin]: [llength $driver] drivers on [get_full_name $net]" }
-  set cell [get_full_name [get_cells -of_objects $driver]]
+  # The database's name, since a name with brackets reads escaped there
+  set cell [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
   if {![dict exists $worst $cell] || $slew > [dict get $worst $cell]} { dict set worst $cell $slew }
 }
 if {$pins == 0} { error "no register clock pins" }
