@@ -224,7 +224,8 @@ module jdc_deblur (
   end
 
   always_ff @(posedge gated_clk) begin
-    top_negative_35 <= top_negative;
+    top_negative_35[0] <= top_negative[0];
+    top_negative_35[1] <= top_negative[1];
   end
 
   // cycle 36: own terms of pair i (pixels a = 2i, b = 2i + 1), the previous

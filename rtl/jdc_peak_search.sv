@@ -119,20 +119,25 @@ module jdc_peak_search #(
   // so a cycle holds one comparator level where the plain tournament holds two.
   function automatic logic [LEAVES*CANDIDATE-1:0] tournament_quarter(input logic [LEAVES*CANDIDATE-1:0] candidates, input int count);
     candidate_t                  member [4];
+    candidate_t                  taken;
+    logic [20:0]                 value [4];
     logic [3:0]                  wins;
     logic [LEAVES*CANDIDATE-1:0] result;
     result = '0;
     for (int group = 0; 4 * group < count; group++) begin
+      // values through a plain variable, since Icarus cannot select a field of an array element
       for (int i = 0; i < 4; i++) begin
         member[i] = (4 * group + i < count) ? candidates[(4*group+i)*CANDIDATE +: CANDIDATE] : '0;
+        taken     = member[i];
+        value[i]  = taken.value;
       end
       for (int i = 0; i < 4; i++) begin
         wins[i] = 4 * group + i < count;
         for (int k = 0; k < 4; k++) begin
           if (k < i && 4 * group + k < count) begin
-            wins[i] = wins[i] && (member[i].value > member[k].value);
+            wins[i] = wins[i] && (value[i] > value[k]);
           end else if (k > i && 4 * group + k < count) begin
-            wins[i] = wins[i] && (member[i].value >= member[k].value);
+            wins[i] = wins[i] && (value[i] >= value[k]);
           end
         end
       end

@@ -835,14 +835,19 @@ module jdc_reference_ring #(
   logic [6:0] loop_target;
 
 `ifdef JDC_1250
-  // the SRAMs sample a request one edge after the ring takes it
+  // The SRAMs sample a request one edge after the ring takes it, and their
+  // data is registered one edge later. The grade counts to that register, so
+  // that the SRAM read is inside the loop as the requirement counts it.
   logic       loop_read;
+  logic       loop_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       loop_read <= 1'b0;
+      loop_data <= 1'b0;
     end else begin
       loop_read <= read_request && (read_window == loop_target);
+      loop_data <= loop_read;
     end
   end
 
@@ -860,7 +865,7 @@ module jdc_reference_ring #(
       loop_running <= 1'b0;
     end else if (loop_running) begin
 `ifdef JDC_1250
-      if (loop_read) begin
+      if (loop_data) begin
 `else
       if (read_request && (read_window == loop_target)) begin
 `endif
