@@ -160,6 +160,13 @@ The nth reference line after enable pairs with the nth live line. A live line
 whose reference lines are not complete in time passes with the no-reference
 flag (specification, Reference ring).
 
+In the 1.25 GHz grade every ring read and write is one cycle later. The eight
+TREADY-low cycles stay where they are (cycles 2036 to 2043 of a live line), so
+they end two cycles before the window-0 read, which the grade takes in cycle
+2045. Live line 0 has its reference when the last beats of reference lines 0
+and 1 are accepted at least six cycles before its first beat is registered at
+pix_in, where the release needs five (specification, The 1.25 GHz grade).
+
 The reference buffer must send a copy of the swath's last line after it, so
 that the last live line has its following reference line. Without it the last
 live line of a swath passes with the no-reference flag. Software disables and

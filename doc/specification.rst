@@ -1749,7 +1749,7 @@ RTL changes
        clocked through a gate of its own only for that slot's beats. Reads
        and writes both pass the registers, so their schedule against each
        other is as released.
-     - seed loop 12 of 13 (released 11)
+     - seed loop 13 of 13, read data included (released 12)
    * - reference ring
      - The alignment select and each lane's slot are decoded one-hot into
        registers ahead of use, the next read address is added after its
@@ -1798,9 +1798,12 @@ the released schedule. The SRAMs sample the first address pair of window
 ``k + 2`` in cycle 12 and the read data is registered in cycle 13, and the
 data is aligned on the window's first pair in cycle 17 as released. (The
 released RTL already aligns in cycle 17. The table in Seed loop schedule
-shows alignment in cycle 14, which the RTL never did.) The ring's loop
-assertion counts to the SRAM sample and fails above 13 cycles, and it
-measures 12 on every window of every bench run. The window-0 read is taken in
+shows alignment in cycle 14, which the RTL never did.) The requirement counts
+the SRAM read into the loop, so the grade's loop assertion counts to the edge
+that registers the read data and fails above 13 cycles. The loop is 13 of 13
+on every window, with no cycle to spare. The released assertion counts to
+the SRAM sample, where the release reads 11, and its read data is
+registered in cycle 12. The window-0 read is taken in
 cycle 2045 of the line before, the last read of window 127 in cycles 2029 to
 2031, and a beat accepted in cycle 2035 is written in cycle 2038, so the
 TREADY-low window of cycles 2036 to 2043 still covers every beat that could
