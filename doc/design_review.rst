@@ -6,7 +6,10 @@ The plan was reviewed before design work by reviewers who had no part in it.
 Each finding below comes with the case that fails, and the last column names
 the bench run (by its ``+test=`` name) or flow run that shows the fix holds.
 Findings 15 to 20 come from a second reading of the plan and the requirements.
-Findings 30 on come from a review of the plan for the scan outputs.
+Findings 30 to 37 come from a review of the plan for the scan outputs, and
+findings 38 on from a review of the 1.25 GHz grade (specification, The 1.25
+GHz grade), which worked its cases on the grade's RTL, a grade build to the
+clock tree and a release build beside it.
 
 Severity is ``serious`` where the block would give wrong data or lose lines in
 normal use, ``minor`` where a corner case or a budget is wrong, and ``risk``
@@ -422,3 +425,101 @@ cell is farther than 39.2 um from an unused AND function afterwards.
        say that ``test_mode`` must stay high for the whole test session.
      - the interface rows as changed; the flush bench's capture and func
        steps (finding 34)
+   * - 38
+     - The grade's configuration includes the shared sign-off settings, whose
+       func mode names the released SDC, and included files cannot override
+       one another. ``signoff run --early`` on the grade's netlist failed
+       ``sdc`` at 888.9 ps (at most 0.8), and a full run would have timed
+       setup at the release's period.
+     - serious
+     - The modes move out of the shared settings into each configuration, and
+       the grade's func mode reads ``jdc_1250_func.sdc``.
+     - the grade's early run in ``make ci``, whose ``sdc`` check passes at
+       0.8 ns
+   * - 39
+     - The grade's seed-loop assertion stopped at the SRAM sample (cycle 12),
+       but the requirement counts the SRAM read into the loop, so the grade
+       is at 13 of 13, not 12. A copy with the seed request one cycle later
+       raised no loop error.
+     - serious
+     - The grade's assertion counts to the edge that registers the read data
+       and fails above 13. The specification gives 13 of 13.
+     - every bench run of the grade, and the planted limit fault, which still
+       fails the bench
+   * - 40
+     - The four-state reset bench could not run on the grade. The script read
+       design.json alone, so it simulated the released RTL, and with the
+       define Icarus could not elaborate the peak search's four-way
+       tournament (a field of an array element) or the deblur's whole-array
+       copy.
+     - serious
+     - The script takes a design file and its defines (``--design``), and the
+       two constructs are rewritten.
+     - the grade's four-state run on the RTL (passes), the synthesized and the
+       final netlists (``make grade-four-state`` in ``make signoff``)
+   * - 41
+     - A scan output gate placed in front of the port buffer is cut out by the
+       stitch after global placement and by the restitch after the tree,
+       which move the buffer's input to each new chain end, so ``scan_out``
+       would follow the chain in func mode again.
+     - serious
+     - The gate takes the port buffer's place, with the chain end on the pin
+       that both stitches move.
+     - ``make grade-scan-flush`` with its scan-out-zero steps and the
+       four-state run with all 16 ``scan_out`` bits on the grade's final
+       netlist
+   * - 42
+     - Decap put in before routing is locked when the routed ECO adds its hold
+       cells, which then cannot be legalized near their pins (release 1.3's
+       fill took 95% of the free area).
+     - serious
+     - The decap stage keeps the first 8 sites of every gap of 60 sites or
+       more free for the ECO.
+     - run G4b: 3,252 gaps kept free and 228.9 pF of decap at TT; the ECO's
+       legalization and ``make grade-figures``
+   * - 43
+     - The grade adds 1,181 flip-flops and five clock gates, many of them at
+       the far end of the tree. Built to the tree stage beside the release,
+       the grade's insertion delay after the post-tree repair was 361.2 ps at
+       SS against the release's 355.4 ps, and the release came down only to
+       345.2 ps by sign-off, so the grade would end near 351 ps against 350.
+     - serious
+     - INSERTION_FIX
+     - INSERTION_COVER
+   * - 44
+     - The grade's ring SRAM inputs come from registers next to the pins, so
+       the write data no longer passes a long buffer tree, and before hold
+       repair 1,024 of 1,024 write-data pins and 49 of 64 address pins fail
+       hold at FF (release: 92 and 3). The post-tree repair put 2,313 hold
+       cells in front of the ring SRAMs against 283.
+     - risk
+     - None in the RTL. The hold cells sit in the ring channels, which the
+       global route must carry without overflow.
+     - runs G3 and G4b: no overflow at global route; FF hold in the grade's
+       sign-off
+   * - 45
+     - The integration notes give the block a share of the chip's IR drop
+       (1.03% VDD and 1.12% VSS at 1.25 times peak, release 1.2). The grade
+       draws about 12% more power, so its drop is above that share, and
+       sixteen copies raise the chip's own drop as well.
+     - serious
+     - The integration notes give the grade's own power and drop beside the
+       release's, so the chip budgets either grade.
+     - sign-off's ``ir`` on the grade's database
+   * - 46
+     - The grade moves two things at the reference port: live line 0 needs its
+       reference lines six cycles ahead (five in the release), and the
+       TREADY-low window ends two cycles before the window-0 read. A directed
+       case with the last beat five cycles ahead gives no-reference on the
+       grade and a reference on the release. Neither was written down, and
+       the locked vectors keep 20 cycles of margin, so no test covers it.
+     - minor
+     - The interface and the specification state both for the grade.
+     - not covered: no bench of the grade holds the five- and six-cycle
+       cases yet (README, Open)
+   * - 47
+     - A mutant that flips a bit of the resampler's Booth rows in the grade
+       survives the locked bench.
+     - minor
+     - A bench of the grade's own that reaches it.
+     - not covered yet (README, Open)
