@@ -551,3 +551,43 @@ macro area. The last column names the record of each run that decided something.
      -
      -
      - V2: shift-mode timing models on run F19's databases
+   * - G1
+     - 5cfb51d, F19's databases
+     - release 1.4's routed database timed at 800 ps
+     - -82.2
+     - -38,780
+     - +13.9
+     -
+     -
+     - 26,254
+     - G1 onwards: the 1.25 GHz grade, section G1
+   * - G0
+     - 8fe567d; release 1.4 RTL at 800 ps
+     - placement repair, stopped after 30 minutes in its first pass
+     - -229.2 (before repair)
+     - -83,629
+     -
+     -
+     -
+     -
+     - G1 onwards, section G2 and G3
+   * - G2
+     - cbf266d; grade RTL of the ring and pixel path
+     - placement repair, stopped in its first pass
+     - -169.9 (before repair)
+     - -64,072
+     -
+     -
+     -
+     -
+     - G1 onwards, section G2 and G3
+   * - G3
+     - ca3d196 and a97892e; every grade change, ABC without dc2
+     - detailed route, then the ECO stopped on a bracketed clock buffer name (fixed in b93f0e4); stopped in the rerun's hold passes
+     - +38.3 (placed), -58.8 (global route), -60.9 before the ECO, +8.6 after its swaps
+     - -130.0 (global route)
+     - -29.0 (global route, estimate)
+     - 0
+     -
+     - 24,970 (placed)
+     - G1 onwards, section G2 and G3
