@@ -211,3 +211,21 @@ as in release 1.2 (F19: 312.9 to 355.7 ps). Global routing has no overflow
 with -6,671 ps of TNS and was signed off at +6.7 ps after detailed routing
 and the ECO, so G3's -58.8 ps over a few endpoints (-130 ps of TNS) is
 within what detailed routing and the ECO recover.
+
+Detailed routing of G3 ended with no violation. The ECO's timing before its
+swaps read -60.9 ps at SS over 35 endpoints, all clock-gate enables (the
+worst ``u_registers.u_config_gate.u_icg/ENA``), and its Vt swaps (668 cells)
+brought setup to +8.6 ps. It then stopped in the clock-pin slew step:
+
+::
+
+    Error: 5_3_eco_clock_slew.tcl, 68 no cell clkbuf_leaf_3_u_reference_ring.g_pair[0].pair_clock
+
+The tree names a buffer after the net it drives, and the database keeps the
+brackets of ``g_pair[0]`` escaped (``g_pair\[0\]``), while the timer's full
+name has them bare, so ``findInst`` found nothing. No released tree buffer
+has a bracket in its name, so the release never met it. The step now takes
+the database's name of each driver (``sta::sta_to_db_inst``), which is the
+same string for every name without brackets (commit b93f0e4). The rerun
+passed that step and was stopped in its hold passes, since G4b was by then
+building the grade with its own flow.
