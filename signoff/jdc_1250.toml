@@ -28,3 +28,11 @@ sdc = ["flow/constraints/jdc_shift.sdc"]
 start = "$start_dir/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.25 GHz grade is a drop-in for release 1.4: the chip places either in each of its sixteen slots with the same floorplan"
+
+# The grade's own directed runs: live line 0 with its last reference beat six
+# and five cycles ahead, and interpolator and deblur coefficients that reach
+# every Booth digit
+[[extra_bench]]
+top = "jdc_1250_extra_tb"
+files = ["tests/jdc_1250_extra_tb.sv"]
+plusargs = ["+test=deadline +lead=6", "+test=deadline +lead=5", "+test=booth"]
