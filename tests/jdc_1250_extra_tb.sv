@@ -1,4 +1,4 @@
-// Directed testbench of the 1.25 GHz grade: the line-0 reference deadline and the Booth multipliers
+// Directed testbench of the 1.25 GHz grade
 module jdc_1250_extra_tb;
 
   localparam int LineBeats = 2048;
