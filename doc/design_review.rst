@@ -515,11 +515,16 @@ cell is farther than 39.2 um from an unused AND function afterwards.
        the locked vectors keep 20 cycles of margin, so no test covers it.
      - minor
      - The interface and the specification state both for the grade.
-     - not covered: no bench of the grade holds the five- and six-cycle
-       cases yet (README, Open)
+     - the grade's extra bench, runs ``test=deadline,lead=6`` and
+       ``test=deadline,lead=5`` (TUSER, NOREF_COUNT and STATUS); the
+       five-cycle run fails on the released RTL
    * - 47
      - A mutant that flips a bit of the resampler's Booth rows in the grade
        survives the locked bench.
      - minor
-     - A bench of the grade's own that reaches it.
-     - not covered yet (README, Open)
+     - A bench of the grade's own that loads twelve interpolator and deblur
+       coefficient sets covering every Booth digit in every position and
+       checks each output word against the specification's formulas.
+     - the grade's extra bench, run ``test=booth``, which fails on the
+       mutant; it counts for the mutant check but not at a release, where
+       the locked bench alone is scored
