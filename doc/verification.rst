@@ -434,6 +434,49 @@ and the flush bench on ECO 2's netlist with chain 3's gate moved to
 ``scan_en`` (record Y1 to Y6, sections Checks seen to fail and Flush bench's
 capture and func steps).
 
+The 1.25 GHz grade's bench
+==========================
+
+The grade passes the locked bench unchanged (design_1250.json sets the
+define and clk at 800 ps). Two cases of the grade lie outside the locked
+vectors, so tests/jdc_1250_extra_tb.sv (``[[extra_bench]]`` of
+signoff/jdc_1250.toml) adds three directed runs. It computes its expected
+values from the specification's formulas and reads no vector file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - What it checks
+   * - ``test=deadline,lead=6``
+     - Live line 0 after reset and enable, its first beat registered six
+       edges after the last beat of reference line 1 is taken. Every output
+       beat has no_reference low, LINE_COUNT reads 1, NOREF_COUNT 0 and
+       STATUS bit 2 is clear, with 2,048 beats, TLAST on the last and a
+       latency of at most 40.
+   * - ``test=deadline,lead=5``
+     - The same five edges ahead. TUSER reads no_reference and low_quality
+       on every beat, the pixels pass unshifted, NOREF_COUNT reads 1 and
+       STATUS bit 2 is set.
+   * - ``test=booth``
+     - Twelve lines at shift zero, each with its own interpolator phase-0
+       taps and deblur coefficients, written and read back through the
+       register port. The twelve sets reach every radix-4 Booth digit in
+       every digit position of the seven coefficients (the lowest position
+       cannot hold +2 or -0 in 12 bits), and every output word is compared
+       with the formulas.
+
+The five-cycle run fails on the released RTL (``tuser 800a, expected
+e000``), which has its reference at five cycles, and copies without the
+TUSER and count checks failed on the NOREF_COUNT and STATUS reads. The booth
+run fails on the resampler mutant that the locked bench let survive (a bit
+of a Booth row's magnitude inverted in one product). The runs of the extra
+bench count for sign-off's mutant check but not at a release, where only the
+locked bench is scored. Sign-off's ``bench`` check does not run an extra
+bench, so these runs were built and run by hand with sign-off's Verilator
+command and inside the mutant check, and never on a netlist.
+
 Flow script tests
 =================
 
