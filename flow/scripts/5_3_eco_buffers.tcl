@@ -69,6 +69,45 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 apply_dont_use
 
+# Decap put in before routing (the 1.25 GHz grade) can leave no free site
+# near a new cell, and its legalization then fails (DPL-0036 for 57 of about
+# 625 hold cells in run G4b). Every decap within ECO_DECAP_CLEAR_UM of a new
+# cell, in its row and the rows beside it, is removed first; the fill stage
+# puts fillers in what the new cells leave. Release 1.2 has no decap here.
+set clear [expr {round($::env(ECO_DECAP_CLEAR_UM) * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set decaps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {![string match DECAP* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  dict lappend decaps_by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $status [$inst getName]]} { lappend new_cells $inst }
+}
+set cleared 0
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $clear}]
+  set right [expr {[$box xMax] + $clear}]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $decaps_by_row $y]} continue
+    set kept {}
+    foreach decap [dict get $decaps_by_row $y] {
+      lassign $decap decap_left decap_right decap_inst
+      if {$decap_right > $left && $decap_left < $right} {
+        odb::dbInst_destroy $decap_inst
+        incr cleared
+      } else {
+        lappend kept $decap
+      }
+    }
+    dict set decaps_by_row $y $kept
+  }
+}
+puts "ECO decap: $cleared decap cells removed beside new cells"
+
 # Only the new and resized cells move: every other cell is locked while they
 # are legalized
 foreach inst [$block getInsts] {
