@@ -229,3 +229,77 @@ the database's name of each driver (``sta::sta_to_db_inst``), which is the
 same string for every name without brackets (commit b93f0e4). The rerun
 passed that step and was stopped in its hold passes, since G4b was by then
 building the grade with its own flow.
+
+G4 and G4b: the grade's own flow
+================================
+
+G4 was the first ``make grade THREADS=6`` (6 threads, as ``GRADE_THREADS``
+pins it for ``make signoff``), in a clone of 47baad1 with the flow merged.
+Its synthesized netlist was byte for byte G3's (md5 526808ef). The only
+difference before placement was the scan stage's 16 AND2 gates in place of
+the port buffers, yet global placement ended at -441.2 ps where G3 had
++19.6 ps, and the repair after placement started at -293.1 ps over 272
+endpoints. The worst path started at a register that drove 15 loads unbuffered:
+
+::
+
+    15   30.8  394.2  206.9  206.9 ^ u_peak_search.spread_7[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    ...
+                            -441.2   slack (VIOLATED)
+
+The placer's log gave the cause. Its timing-driven passes scale the target
+density by the area that their repair adds. Release 1.2's first pass adds
+4.3% and F19 ran at 0.645, but the grade's first pass removes 2.2% of area,
+so G3 and G4 ran at 0.615. In G4's last 37 iterations the overflow rose from
+0.128 to 0.152 and back while the density penalty tripled, and the cells
+were spread: HPWL went from 4.54e5 to 5.94e5 (+31%). G3 had met the same
+effect less hard (+5.5% in its last 10 iterations). G4 was stopped in the
+repair, and the grade's placement density became 0.65 (commit 401a1b2), so
+that its working target after the
+timing-driven passes matches the release's.
+
+G4b, the same clone with that setting, ran at 0.637 and then 0.645. The last
+iterations still grew HPWL (+5.4% and +15.8%, to 5.41e5), but the placed
+design repaired to +18.6 ps. The grade's stages all ran:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stage
+     - G4b
+   * - synthesis
+     - 66,820 cells, 11,263 flip-flops; 54.62% starting utilization
+   * - global placement
+     - -3.7 ps (placement estimates, before repair)
+   * - repair and detailed placement
+     - +18.6 ps
+   * - spare groups
+     - 137 groups of 12 cells (105 in tiles, 32 for control flip-flops),
+       farthest cell 3.1 um from its target; 57% utilization after them
+   * - clock tree and repair
+     - setup +17.1 ps, hold +5.3 ps
+   * - global route, decap fill
+     - setup -23.5 ps, hold -34.6 ps (estimates); 81,585 decap cells,
+       228.9 pF at TT, 3,252 gaps keeping 8 sites free
+   * - detailed route
+     - 0 violations
+   * - routed ECO, before its swaps
+     - setup -12.0 ps, hold -31.8 ps at FF; 157 Vt swaps gave +15.5 ps
+       setup
+
+The ECO then added about 625 hold cells, and their legalization failed:
+
+::
+
+    Total Placement Failures:         57
+    [ERROR DPL-0036] Detailed placement failed.
+    Error: 5_3_eco_buffers.tcl, 81 DPL-0036
+
+This is design review finding 42: with decap in every gap before routing,
+the hold cells had no free site near their pins, and the 8 sites kept in each
+gap of 60 or more were not where 57 of them were needed. The ECO now removes
+every decap within 1 um of a cell that it adds, in the cell's row and the rows
+beside it, before it legalizes them (``ECO_DECAP_CLEAR_UM``, commit f1fb2f9),
+and the fill stage fills what is left. Release 1.2 has no decap at that stage,
+so its ECO does the same as before.
