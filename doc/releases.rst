@@ -10,6 +10,36 @@ run gives ``SIGNOFF PASS`` at every level and every project script passes.
 The repository holds no tags, so each release is named by its commit hash.
 Runs are cited by name, and their records in runs/ by title and section.
 
+Release 1.5 (in progress)
+=========================
+
+Release 1.5 adds a 1.25 GHz grade of the block, ``jdc_1250``, which the chip
+can place in any slot in place of release 1.4, and shift-mode timing models
+in every hand-off. Release 1.4 stays as released and builds from the same
+checkout. It has no release run yet, so nothing of it is signed off.
+
+What stands on main:
+
+- The grade's RTL changes under the define ``JDC_1250`` (specification, The
+  1.25 GHz grade): SRAM inputs from registers, a deeper pixel path (latency
+  39), shallower correlator, tournament and dividers, and clock-gate enables
+  from a reset net of their own. Without the define the RTL and the
+  synthesized netlist are release 1.4's (md5 a53c0236).
+- design_1250.json and signoff/jdc_1250.toml with the locked grade limits,
+  the grade's own modes, release 1.4's ports, pins, pin order and outline as
+  a ``[frozen]`` table, and an extra bench for the line-0 deadline and the
+  Booth-row mutant. The locked bench passes on the grade's RTL unchanged.
+- The grade's flow in build/grade/flow with its scan output gates, spare
+  groups and decap as stages before routing, its project checks, and its
+  place in ``make ci`` and ``make signoff``.
+- Shift-mode models at each corner in every hand-off, with their read-back
+  (record V2).
+- Two fixes of the routed ECO met by the grade: bracketed clock buffer names
+  in the clock-pin slew step, and decap cleared beside the ECO's new cells.
+
+The trial builds and their figures are in the run record G1 onwards. Design
+review findings 38 to 47 come from the review of the grade.
+
 Release 1.4
 ===========
 

@@ -1967,6 +1967,13 @@ placed database of release 1.2 with spare groups from the grade's stage, a
 fill without this reserve gave 240.8 pF, and one with it 235.3 pF and 2,765
 free places. Fillers take the sites left after the ECO, as in release 1.2.
 
+The reserve alone was not enough. In run G4b the ECO's hold cells (about 625)
+gathered where the decap left no room, and 57 of them found no site. The ECO
+therefore removes every decap within 1 um of a cell that it adds, in that
+cell's row and the rows beside it, before it legalizes the new cells
+(``ECO_DECAP_CLEAR_UM``). The decap figure of the plan is taken on the final
+database, after these removals.
+
 Checks
 ------
 

@@ -6,7 +6,9 @@ measures the lateral stage vibration to 1/16 pixel in 128 windows a line, shifts
 the line back with a 4-tap interpolator, deblurs it with a 5-tap symmetric
 filter and passes it to the defect detector at a fixed latency of 36 cycles.
 It runs at 1.125 GHz in ASAP7, two pixels a cycle, with 11 SRAM macros, and is
-hardened once and placed sixteen times. `jdc` is the only level, so sign-off
+hardened once and placed sixteen times. A second grade, `jdc_1250`, runs at
+1.25 GHz in the same outline, pins and interface, with a latency of 39 cycles
+(specification, The 1.25 GHz grade). `jdc` is the only level, so sign-off
 times it flat with its macros by their Liberty views.
 
 ![Routed jdc block](runs/images/y6_scan_gates.png)
@@ -30,6 +32,13 @@ metal-only ECO on 16 of release 1.3's spare gates (specification, Scan
 outputs in func mode): no cell added, moved, removed or resized, base layers
 unchanged, 40 nets rerouted. signoff/pending is empty. doc/releases.rst gives
 each release's run and what it closed and left open.
+
+Release 1.5 is in progress and not signed off. It adds the 1.25 GHz grade
+(`jdc_1250`, its own RTL define, flow, bench and sign-off configuration with
+release 1.4's ports, pins, pin order and outline frozen) and shift-mode timing
+models to every hand-off. No release run has been made. The grade's latest
+build is trial G4c (G4_STATUS), recorded in runs/ (G1 onwards: the 1.25 GHz
+grade).
 
 ## Targets and results
 
@@ -84,12 +93,30 @@ only, so figures on SRAM paths, power and IR are estimates.
   outputs have no arc in it (design review, finding 36). The hand-off rules
   now write one at each corner, and they were built and read back on copies
   of run F19's databases (record V2), but no release run has built them yet.
+  The func models appear to leave out the late OCV derate (a scan output at
+  724.8 ps in flat timing, 689.0 ps in the model, record V2); not traced.
 - Spare groups whose tie net would not route clean were removed, so some
   tiles keep fewer groups than the plan's targets (record X1 to X12).
-- The 1.25 GHz grade's flow has run through its spare stage only, on the
-  released RTL (specification, Flow of the 1.25 GHz grade). A decap fill of
-  that database gave 228.3 pF before the clock tree, so the routed figure may
-  fall under the plan's 220 pF.
+
+For the 1.25 GHz grade, besides the above:
+
+- It is not signed off: no release run has built it, and its trial builds
+  have not yet passed sign-off (GRADE_OPEN).
+- The grade's synthesized netlist changed after trial G4b's build (an RTL
+  rewrite for Icarus, 66,648 cells against 66,820), so the release run's
+  database will differ from the trials'.
+- Insertion delay is at risk: built to the tree beside the release, the
+  grade read 361.2 ps at SS after the post-tree repair against the release's
+  355.4 ps (design review, finding 43).
+- Global placement still spreads cells in its last iterations (HPWL +15.8% in
+  G4b's last 10), though less than at the release's density setting (run G4).
+- The seed loop is at 13 of 13 cycles, with no cycle to spare.
+- The grade draws about 12% more power than release 1.4, so its IR drop is
+  above the share that the integration notes give release 1.2 (design review,
+  finding 45).
+- The extra bench's runs count for the mutant check but not at a release,
+  where four mutants and three control mutants survive the locked bench
+  (26 of 30 and 17 of 20, above the bars of 26 and 14).
 
 ## Tools
 
