@@ -142,8 +142,7 @@ foreach net [$block getNets] {
   incr touched
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $status]}]
-puts "ECO hold cells: $added cells added, $resized resized or moved, $touched nets routed again"
+puts "ECO hold cells: [llength $new_cells] cells added, $resized resized or moved, $touched nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
 write_db $flow_dir/5_3_eco_guided.odb
