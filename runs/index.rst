@@ -591,3 +591,23 @@ macro area. The last column names the record of each run that decided something.
      -
      - 24,970 (placed)
      - G1 onwards, section G2 and G3
+   * - G4
+     - 47baad1 with the grade's flow; 6 threads
+     - the grade's flow, stopped in the placement repair: global placement spread the cells at a working density of 0.615
+     - -441.2 (global placement), -293.1 (before repair)
+     - -35,564
+     -
+     -
+     -
+     -
+     - G1 onwards, section G4 and G4b
+   * - G4b
+     - G4 with placement density 0.65 (401a1b2)
+     - the grade's flow through detailed routing; the ECO's hold cells failed legalization beside the decap (DPL-0036, 57 cells)
+     - +18.6 (placed), -23.5 (global route), -12.0 before the ECO, +15.5 after its swaps
+     - -33.8 (before the ECO)
+     - -31.8 (FF, before the ECO)
+     - 0
+     - 0 (detailed route)
+     - 26,129 (after the tree)
+     - G1 onwards, section G4 and G4b
