@@ -22,86 +22,75 @@ gate the scan outputs in cyan.
 ## Status
 
 The current release is **release 1.4**, commit `89ae0df`, signed off by run
-F19: one `make signoff THREADS=8 RECORD=1` from a clean clone (204
-minutes) gave `SIGNOFF PASS` on `jdc` (release 1.2, 29 checks),
-`jdc_eco1` (release 1.3, 30) and `jdc_eco2` (release 1.4, 30), and
-every project script passed on each database; `signoff run --release` passed
-on all three (30, 31 and 31 checks). Release 1.4 is
-release 1.3 with every `scan_out` held at 0 while `test_mode` is low, by a
-metal-only ECO on 16 of release 1.3's spare gates (specification, Scan
-outputs in func mode): no cell added, moved, removed or resized, base layers
-unchanged, 40 nets rerouted. signoff/pending is empty. doc/releases.rst gives
-each release's run and what it closed and left open.
+F19: one `make signoff THREADS=8 RECORD=1` from a clean clone gave `SIGNOFF
+PASS` on `jdc` (release 1.2), `jdc_eco1` (release 1.3) and `jdc_eco2`
+(release 1.4, every `scan_out` held at 0 while `test_mode` is low, by a
+metal-only ECO), every project script passed on each database, and
+`signoff run --release` passed on all three. signoff/pending is empty.
+doc/releases.rst gives each release's run and what it left open.
 
 Release 1.5 is in progress and not signed off. It adds the 1.25 GHz grade
 (`jdc_1250`, its own RTL define, flow, bench and sign-off configuration with
 release 1.4's ports, pins, pin order and outline frozen) and shift-mode timing
 models to every hand-off. No release run has been made. The grade's latest
-build is trial G4c (G4_STATUS), recorded in runs/ (G1 onwards: the 1.25 GHz
-grade).
+build is trial G4c, which passed the routed ECO's legalization but had not
+finished routing when these figures were written; the trials are recorded in
+runs/ (G1 onwards: the 1.25 GHz grade).
 
 ## Targets and results
 
 Release 1.4's database, run F19 (commit `89ae0df`), unless another run is
-named. Timing is at SS (0.63 V, 100 C) unless a corner is named, with 5% OCV,
+named. The grade's column comes from its trials (runs G1 to G4c, run
+record G1 onwards) and its bench runs on main; its bars are release 1.4's
+with clk at 800 ps. Timing is at SS (0.63 V, 100 C) unless a corner is named, with 5% OCV,
 27 ps setup uncertainty and extracted parasitics. The SRAM views are typical
 only, so figures on SRAM paths, power and IR are estimates.
 
-| Target | Bar | Result |
-|---|---|---|
-| Throughput, latency | 2,048 cycles a line; fixed, at most 40 cycles | 2,048; 36, constant |
-| Seed loop | at most 13 cycles | 11 by schedule; the RTL assertion held in every bench run and caught the planted fault |
-| Bench | sign-off bars | every run passes; lines 100%, branches 99.5%; mutants 27 of 30, control 17 of 20 |
-| Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells synthesized at LAGS 5; 86,007 placed as sign-off counts them (release 1.2's 84,963 and 1,044 spares) |
-| Outline, die area | 1.5:1, 54% start; at most 47,322 um2 | core 261.792 x 174.960 um, 54.67% at the start; die 47,321.3 um2 |
-| Setup | 0 ps, SS, TT, FF, both modes | +6.7 ps SS, +91.3 TT, +130.2 FF; shift +5.56 ns |
-| Hold | 0 ps, SS, TT, FF, both modes | +13.9 ps SS, +12.8 TT, +7.7 FF |
-| Slew | 320 ps at every pin | worst 289.1 ps |
-| Clock-pin slew, port register skew | 60 ps at TT; 5% of the period | 52.6 ps; 31.1 ps |
-| Skew, insertion delay | 80 ps over every sink; 350 ps from the clk pin | 43.8, 45.8, 50.0 ps; 345.2, 281.3, 248.9 ps (SS, TT, FF) |
-| SLVT share | at most 28% of cells | 4.53% |
-| Routing, DRC, LVS | no marker, no open; no error class beyond a stock block's | 0, 0 (86,583 signal nets); pass |
-| Power | at the workload | 71.6 mW (40.3 SRAM, 6.9 clock) |
-| Static IR drop | 3% at 1.25 times peak | 1.03% VDD, 1.12% VSS (run F16, release 1.2's grid); 0.83%, 0.89% at the workload |
-| Scan | every chain flushed; scan_out 0 in func mode | 16 chains (longest 668 flops), capture and func steps pass; four-state reset bench with all 16 scan_out bits passes |
-| Spares, decap | at least 80 groups, every cell within 50 um; at least 220 pF at TT | 87 groups of 12 cells, farthest cell 44.7 um; 225.0 pF (estimate) |
-| ECO 1 frozen | nothing of release 1.2 moved or removed, only tie nets rerouted | 957 spares added, 0 moved, removed or resized; 87 tie nets rerouted |
-| ECO 2 frozen | metal only | 0 changes to base layers, placement, clock tree, ports and pins; 0 cells added, moved, removed or resized; 40 nets rerouted |
+| Target | Bar | Release 1.4 (F19) | 1.25 GHz grade (trials) |
+|---|---|---|---|
+| Throughput, latency | 2,048 cycles a line; fixed, at most 40 cycles | 2,048; 36, constant | 2,048; 39, constant (locked bench on the grade's RTL) |
+| Seed loop | at most 13 cycles | 11 by schedule; the RTL assertion held in every bench run and caught the planted fault | 13 with the SRAM read counted; the grade's assertion held in every bench run |
+| Bench | sign-off bars | every run passes; lines 100%, branches 99.5%; mutants 27 of 30, control 17 of 20 | locked bench passes unchanged; extra bench of 3 runs; mutants 27 of 30, control 17 of 20 with it |
+| Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells synthesized at LAGS 5; 86,007 placed as sign-off counts them (release 1.2's 84,963 and 1,044 spares) | 66,648 cells synthesized (66,820 in G4b's build) |
+| Outline, die area | 1.5:1, 54% start; at most 47,322 um2 | core 261.792 x 174.960 um, 54.67% at the start; die 47,321.3 um2 | the same outline; 54.62% at the start (G4b) |
+| Setup | 0 ps, SS, TT, FF, both modes | +6.7 ps SS, +91.3 TT, +130.2 FF; shift +5.56 ns | not measured on a finished database; +15.5 ps SS after the ECO's swaps (G4c) |
+| Hold | 0 ps, SS, TT, FF, both modes | +13.9 ps SS, +12.8 TT, +7.7 FF | not measured on a finished database; -24.4 ps FF before the ECO's hold cells (G4c) |
+| Slew | 320 ps at every pin | worst 289.1 ps | not measured |
+| Clock-pin slew, port register skew | 60 ps at TT; 5% of the period | 52.6 ps; 31.1 ps | 37.0 ps at TT before the ECO's hold cells (G4c); port skew not measured |
+| Skew, insertion delay | 80 ps over every sink; 350 ps from the clk pin | 43.8, 45.8, 50.0 ps; 345.2, 281.3, 248.9 ps (SS, TT, FF) | not measured; 361.2 ps insertion at SS after the post-tree repair on placement estimates (review, finding 43) |
+| SLVT share | at most 28% of cells | 4.53% | not measured |
+| Routing, DRC, LVS | no marker, no open; no error class beyond a stock block's | 0, 0 (86,583 signal nets); pass | detailed route with 0 violations before the ECO (G4b); DRC and LVS not run |
+| Power | at the workload | 71.6 mW (40.3 SRAM, 6.9 clock) | not measured; about 80 mW expected |
+| Static IR drop | 3% at 1.25 times peak | 1.03% VDD, 1.12% VSS (run F16, release 1.2's grid); 0.83%, 0.89% at the workload | not measured; about 1.0% expected at the workload |
+| Scan | every chain flushed; scan_out 0 in func mode | 16 chains (longest 668 flops), capture and func steps pass; four-state reset bench with all 16 scan_out bits passes | 16 gates on the scan outputs in the scan stage; flush and four-state on the final netlist not run |
+| Spares, decap | at least 80 groups, every cell within 50 um; at least 220 pF at TT | 87 groups of 12 cells, farthest cell 44.7 um; 225.0 pF (estimate) | 137 groups (G4b); 228.9 pF before the ECO, which removed 1,758 decaps (G4c) |
+| ECO 1 frozen | nothing of release 1.2 moved or removed, only tie nets rerouted | 957 spares added, 0 moved, removed or resized; 87 tie nets rerouted | no ECO: spares and decap are stages of the flow |
+| ECO 2 frozen | metal only | 0 changes to base layers, placement, clock tree, ports and pins; 0 cells added, moved, removed or resized; 40 nets rerouted | no ECO: the gates are a stage of the flow; ports, pins and outline frozen to release 1.4's, not yet checked by sign-off |
 
 ## Open
 
-- Insertion delay at SS has 4.8 ps of margin, set by a 75.8 um net in the
-  register tree; some clock nets route on M4 and M5 though the router is
-  given M6 and M7 (runs F16, T3). Extraction gives the trunk's 0.16 um wires
-  a minimum-width wire's resistance (run T3).
-- The post-tree repair is not exactly repeatable from one tree database,
-  although the global route databases after it are (run T1). The tree trials
-  of run T2 stand on the branch tree-1.2, not merged.
-- A line that follows one that lost both its end and its TLAST is lost
-  (specification, Framing of the live stream). The correlation is not
-  mean-removed, so on full-range random texture a window can peak a lag or
-  two from the true shift.
-- Three mutants and three control mutants survive (verification).
-- DRC runs on sign-off's sample of 98 of the die's 486 windows.
+- Insertion delay at SS has 4.8 ps of margin (runs F16, T3), and extraction
+  gives the trunk's 0.16 um wires a minimum-width wire's resistance (run T3).
+- The post-tree repair is not exactly repeatable from one tree database
+  (run T1); the tree trials of run T2 stand on the branch tree-1.2.
+- A line that follows one that lost both its end and its TLAST is lost, and
+  the correlation is not mean-removed (specification).
+- Three mutants and three control mutants survive (verification). DRC runs
+  on sign-off's sample of 98 of the die's 486 windows.
 - Releases 1.2 and 1.3 fail the four-state reset bench on their final
   netlists (scan_out unreset in func mode); release 1.4 mends it.
-- ECO 2 times nothing before it routes (chain 5's func hold at FF fell from
-  24.8 to 11.3 ps), and its cost leaves out the `test_mode` wire (slew 206 ps
-  against 320), both measured by the design review on the trial of the
-  planned stage (design review, findings 32, 33).
-- Release 1.4's hand-off has no shift-mode timing model, so the gated scan
-  outputs have no arc in it (design review, finding 36). The hand-off rules
-  now write one at each corner, and they were built and read back on copies
-  of run F19's databases (record V2), but no release run has built them yet.
-  The func models appear to leave out the late OCV derate (a scan output at
-  724.8 ps in flat timing, 689.0 ps in the model, record V2); not traced.
-- Spare groups whose tie net would not route clean were removed, so some
-  tiles keep fewer groups than the plan's targets (record X1 to X12).
+- ECO 2 times nothing before it routes, and its cost leaves out the
+  `test_mode` wire (design review, findings 32, 33).
+- No release run has built the shift-mode timing models yet (record V2,
+  finding 36). The func models appear to leave out the late OCV derate
+  (record V2); not traced.
+- Some tiles keep fewer spare groups than the plan's targets (record X1 to
+  X12).
 
 For the 1.25 GHz grade, besides the above:
 
 - It is not signed off: no release run has built it, and its trial builds
-  have not yet passed sign-off (GRADE_OPEN).
+  have not reached a finished database (trial G4c was still routing its ECO).
 - The grade's synthesized netlist changed after trial G4b's build (an RTL
   rewrite for Icarus, 66,648 cells against 66,820), so the release run's
   database will differ from the trials'.
@@ -109,7 +98,7 @@ For the 1.25 GHz grade, besides the above:
   grade read 361.2 ps at SS after the post-tree repair against the release's
   355.4 ps (design review, finding 43).
 - Global placement still spreads cells in its last iterations (HPWL +15.8% in
-  G4b's last 10), though less than at the release's density setting (run G4).
+  G4b's last 10), though less than at a density of 0.62 (run G4).
 - The seed loop is at 13 of 13 cycles, with no cycle to spare.
 - The grade draws about 12% more power than release 1.4, so its IR drop is
   above the share that the integration notes give release 1.2 (design review,
@@ -136,34 +125,24 @@ constraints, sign-off's lock, design, bench, coverage and mutant checks on
 `jdc_eco1` and `jdc_eco2`, the flows of release 1.2 and of the grade through
 global placement, side by side on half the threads each, with their own
 checks and `signoff run --early`, and the four-state reset simulation on the
-RTL and the synthesized netlist. A clean clone took 7.6 minutes on 8 threads
-before the grade joined (commit `9826ba0`). With the grade, `make ci
-THREADS=4` on a clean build folder took 15.7 minutes, of which the two flows
-side by side took 6.6.
+RTL and the synthesized netlist. `.ci/run` on a clean clone of `f1fb2f9`
+(8 threads) took 11.9 minutes.
 
 ## Build and sign-off
 
 `make synth`, `floorplan`, `place`, `cts`, `route`, `final` and `gds` build
-into build/flow/, and `make handoff` writes the hand-off views (integration
-notes) into build/flow/handoff/. `make eco1` and `make eco2` build releases
-1.3 and 1.4 on top, into build/eco1/flow/ and build/eco2/flow/, each with its
-`-gds` and `-handoff` targets. `make grade` builds the 1.25 GHz grade into
-build/grade/flow/ with its own settings (flow/settings_1250.mk), its scan
-output gates, spare groups and decap being stages before routing
-(specification, Flow of the 1.25 GHz grade). `grade-synth` to `grade-route`
-stop on the way, and `grade-gds` and `grade-handoff` write its GDS and
-hand-off views. `make signoff` rebuilds
-everything from a clean checkout, the grade's build first in the background
-on `GRADE_THREADS` (6), signs off the four databases (signoff/jdc.toml,
-jdc_eco1.toml, jdc_eco2.toml, jdc_1250.toml) and runs the project scripts on
-each: skew and insertion delay at three corners, scan flush, four-state
-reset, SLVT share, floorplan rules, hand-off read-back, and for the ECOs and
-the grade their spare and decap figures and the four-state bench with all
-scan outputs (the patch in eco/), and for ECO 2 the shift-mode scan output
-table. Each of these is also a target of its own (`eco1-figures`,
-`grade-check-skew` and so on). It fails at the end if any step failed;
-`RECORD=1` writes runs/signoff.csv. A stage rebuilds when its inputs' content
-changes.
+release 1.2 into build/flow/, and `make handoff` writes its hand-off views
+(integration notes). `make eco1` and `make eco2` build releases 1.3 and 1.4
+into build/eco1/flow/ and build/eco2/flow/, and `make grade` the 1.25 GHz
+grade into build/grade/flow/ with its own settings (flow/settings_1250.mk),
+each with `-gds` and `-handoff` targets. `make signoff` rebuilds everything
+from a clean checkout (the grade's build first, in the background on
+`GRADE_THREADS`, 6), signs off the four databases and runs the project
+scripts on each: skew and insertion delay at three corners, scan flush,
+four-state reset, SLVT share, floorplan rules, hand-off read-back, and the
+spare, decap and scan-output figures where they apply. It fails at the end if
+any step failed; `RECORD=1` writes runs/signoff.csv. A stage rebuilds when
+its inputs' content changes.
 
 ## Folders
 
