@@ -303,3 +303,24 @@ every decap within 1 um of a cell that it adds, in the cell's row and the rows
 beside it, before it legalizes them (``ECO_DECAP_CLEAR_UM``, commit f1fb2f9),
 and the fill stage fills what is left. Release 1.2 has no decap at that stage,
 so its ECO does the same as before.
+
+G4c: the ECO again with the decap cleared
+=========================================
+
+G4c reran G4b's routed ECO in the same clone with the clearing above. The
+Vt swaps and hold passes came out as in G4b (157 swaps, setup +15.5 ps;
+hold passes moving 312, 208 and 33 cells to RVT), and the clock-pin slew at
+TT was 37.0 ps at worst against the 57 ps bound. Then:
+
+::
+
+    ECO decap: 1758 decap cells removed beside new cells
+    Total Placement Failures:          0
+    ECO hold cells: -1133 cells added, 0 resized or moved, 1249 nets routed again
+
+Every hold cell was legalized. The hold-cell line counted the change in the
+instance count, which the removed decaps made negative (625 cells added); it
+now counts the added cells. The ECO's detailed routing of the 1,249 nets
+started from 13,956 violations in its first pass, and it had not ended when
+this record was written, so G4c has no final database, sign-off run or
+project check yet.

@@ -611,3 +611,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (detailed route)
      - 26,129 (after the tree)
      - G1 onwards, section G4 and G4b
+   * - G4c
+     - G4b with the ECO's decap clearing (f1fb2f9)
+     - the routed ECO again: hold cells legalized with 1,758 decaps removed; its detailed routing not ended when recorded
+     - +15.5 after the ECO's swaps
+     -
+     - -24.4 (FF, before the hold cells)
+     -
+     -
+     -
+     - G1 onwards, section G4c
