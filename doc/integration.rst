@@ -847,6 +847,49 @@ The used groups lie between x = 136 and 204 um and y = 12 and 31 um (groups
 046 and 113 near x = 138 um, 060 and 105 near x = 170 um, 127 and 128 near
 x = 189 um, 130 near x = 203 um).
 
+The 1.25 GHz grade
+==================
+
+The grade ``jdc_1250`` (specification, The 1.25 GHz grade) takes the same
+slot as release 1.4: the same LEF outline, pins, pin order, supply pins and
+M9 straps, and the same register map and port budgets in picoseconds. The
+chip's clock to the block is 800 ps in func mode, and reg_clk and scan shift
+stay at 100 MHz. Its hand-off has the same views, func and shift-mode models
+included, written by the same rules from build/grade/flow.
+
+.. list-table:: Figures the chip budgets for each grade
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.4 (run F19)
+     - Grade
+   * - clk period in func mode
+     - 888.9 ps
+     - 800 ps
+   * - latency, pix_in to pix_out
+     - 36 cycles
+     - 39 cycles
+   * - live line 0's reference lines complete ahead of its first beat
+     - 5 cycles
+     - 6 cycles
+   * - insertion delay at SS, TT, FF
+     - 345.2, 281.3, 248.9 ps
+     - not measured on a finished database; 361.2 ps at SS after the
+       post-tree repair on placement estimates (design review, finding 43)
+   * - power at the peak workload
+     - 71.6 mW
+     - not measured; about 80 mW expected (clock and SRAM figures scaled by
+       1.25/1.125)
+   * - IR drop at 1.25 times peak
+     - 1.03% VDD, 1.12% VSS (run F16)
+     - not measured; about 1.16% and 1.24% expected, above release 1.2's
+       share (design review, finding 45)
+
+Until the grade has a release run, the chip should budget its own IR share
+from the expected figures above and leave at least the release's insertion
+margin.
+
 Open items
 ==========
 
