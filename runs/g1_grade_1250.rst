@@ -321,6 +321,60 @@ TT was 37.0 ps at worst against the 57 ps bound. Then:
 Every hold cell was legalized. The hold-cell line counted the change in the
 instance count, which the removed decaps made negative (625 cells added); it
 now counts the added cells. The ECO's detailed routing of the 1,249 nets
-started from 13,956 violations in its first pass, and it had not ended when
-this record was written, so G4c has no final database, sign-off run or
-project check yet.
+went from 24,328 violations after its first pass to 0, and fill and the
+final stage followed (``make grade``, 6 threads).
+
+::
+
+    (6_final)  worst slack max -24.3   tns max -296.2   worst slack min 7.3
+    clk      flops    11187     304.4     348.0     43.7      (SS)
+    clock_skew SS: PASS (skew at most 80 ps, insertion at most 350 ps)
+
+``make trial-timing`` on the final database (the grade's own SDC, one corner
+a session) puts all 23 failing endpoints at SS on one path class:
+
+::
+
+    stream_data[45]$_DFF_P_/D   ref_in_tdata[45]   -24.4 ps   6 levels   259.3 ps
+    stream_data[53]$_DFF_P_/D   ref_in_tdata[53]   -24.3 ps   8 levels   294.9 ps
+
+These are the reference stream's input pins into the port registers of
+``jdc_reference_port``. The input budget is 450 ps of the 800 ps period from
+the mean clock arrival, so about 320 ps are left inside the block after the
+uncertainty and setup, and the paths carry hold cells that the minimum input
+delay of 0 calls for, since these registers are clocked later than the mean
+arrival. At 888.9 ps the same cells fitted in 439 ps. The cause is the port
+registers' clock arrival against the mean, not logic, so the next attempt is
+to clock the port registers at or before the mean arrival (their own early
+branch), which removes the hold cells and the setup miss together. Every
+other endpoint meets 800 ps, and hold at FF is +7.3 ps.
+
+.. list-table:: G4c against release 1.4 (F19), final databases, flow reports and project scripts
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (F19)
+     - G4c
+   * - setup at SS (flow's final report)
+     - +6.7 ps (sign-off)
+     - -24.3 ps, 23 endpoints, all reference input pins
+   * - hold at FF (flow's final report)
+     - +7.7 ps (sign-off)
+     - +7.3 ps
+   * - insertion delay at SS, TT, FF
+     - 345.2, 281.3, 248.9 ps
+     - 348.0, 277.9, 243.1 ps
+   * - skew at SS, TT, FF
+     - 43.8, 45.8, 50.0 ps
+     - 43.7, 41.2, 44.2 ps
+   * - clock-pin slew at TT
+     - 52.6 ps
+     - 37.9 ps (ECO report)
+   * - design area after the final stage
+     - 26,254 um2
+     - 26,239 um2
+
+``signoff run signoff/jdc_1250.toml`` was started on G4c's database in the
+trial clone (GDS from ``make grade-gds``, release 1.4's final database from
+run F19 for the frozen check) and had not ended when this record was
+written.

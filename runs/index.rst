@@ -613,11 +613,11 @@ macro area. The last column names the record of each run that decided something.
      - G1 onwards, section G4 and G4b
    * - G4c
      - G4b with the ECO's decap clearing (f1fb2f9)
-     - the routed ECO again: hold cells legalized with 1,758 decaps removed; its detailed routing not ended when recorded
-     - +15.5 after the ECO's swaps
-     -
-     - -24.4 (FF, before the hold cells)
-     -
-     -
-     -
+     - final database: hold cells legalized with 1,758 decaps removed; 23 reference input paths miss setup
+     - -24.3 (final, SS)
+     - -296.2
+     - +7.3 (final, FF)
+     - 0
+     - 0 (ECO route)
+     - 26,239
      - G1 onwards, section G4c
