@@ -484,8 +484,12 @@ cell is farther than 39.2 um from an unused AND function afterwards.
        SS against the release's 355.4 ps, and the release came down only to
        345.2 ps by sign-off, so the grade would end near 351 ps against 350.
      - serious
-     - INSERTION_FIX
-     - INSERTION_COVER
+     - No change yet: the grade's tree is built with the released settings,
+       and the routed ECO's balance can only delay sinks, so the figure is
+       judged on each routed build.
+     - ``make grade-check-skew`` on run G4c's final database: 348.0 ps at
+       SS (2.0 ps of margin), skew 43.7 ps; stays a risk until the release
+       run
    * - 44
      - The grade's ring SRAM inputs come from registers next to the pins, so
        the write data no longer passes a long buffer tree, and before hold
