@@ -875,8 +875,8 @@ included, written by the same rules from build/grade/flow.
      - 6 cycles
    * - insertion delay at SS, TT, FF
      - 345.2, 281.3, 248.9 ps
-     - not measured on a finished database; 361.2 ps at SS after the
-       post-tree repair on placement estimates (design review, finding 43)
+     - 348.0, 277.9, 243.1 ps in trial G4c (not signed off; design review,
+       finding 43)
    * - power at the peak workload
      - 71.6 mW
      - not measured; about 80 mW expected (clock and SRAM figures scaled by

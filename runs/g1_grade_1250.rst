@@ -374,6 +374,12 @@ other endpoint meets 800 ps, and hold at FF is +7.3 ps.
      - 26,254 um2
      - 26,239 um2
 
+.. figure:: images/g4c_grade_1250.png
+
+   G4c's final database (``make grade-image``), 264 x 179 um as release 1.4:
+   the ring SRAMs along the north edge, spare groups in magenta boxes, the
+   decap in the gaps shown as the fill between cells.
+
 ``signoff run signoff/jdc_1250.toml`` was started on G4c's database in the
 trial clone (GDS from ``make grade-gds``, release 1.4's final database from
 run F19 for the frozen check) and had not ended when this record was
