@@ -377,8 +377,8 @@ other endpoint meets 800 ps, and hold at FF is +7.3 ps.
 .. figure:: images/g4c_grade_1250.png
 
    G4c's final database (``make grade-image``), 264 x 179 um as release 1.4:
-   the ring SRAMs along the north edge, spare groups in magenta boxes, the
-   decap in the gaps shown as the fill between cells.
+   the ring SRAMs along the north edge and the spare groups in magenta
+   boxes.
 
 ``signoff run signoff/jdc_1250.toml`` was started on G4c's database in the
 trial clone (GDS from ``make grade-gds``, release 1.4's final database from
