@@ -66,7 +66,7 @@ only, so figures on SRAM paths, power and IR are estimates.
 | Scan | every chain flushed; scan_out 0 in func mode | 16 chains (longest 668 flops), capture and func steps pass; four-state reset bench with all 16 scan_out bits passes | 16 gates on the scan outputs in the scan stage; flush and four-state on the final netlist not run |
 | Spares, decap | at least 80 groups, every cell within 50 um; at least 220 pF at TT | 87 groups of 12 cells, farthest cell 44.7 um; 225.0 pF (estimate) | 137 groups (G4b); 228.9 pF before the ECO, which removed 1,758 decaps (G4c) |
 | ECO 1 frozen | nothing of release 1.2 moved or removed, only tie nets rerouted | 957 spares added, 0 moved, removed or resized; 87 tie nets rerouted | no ECO: spares and decap are stages of the flow |
-| ECO 2 frozen | metal only | 0 changes to base layers, placement, clock tree, ports and pins; 0 cells added, moved, removed or resized; 40 nets rerouted | no ECO: the gates are a stage of the flow; ports, pins and outline frozen to release 1.4's, not yet checked by sign-off |
+| ECO 2 frozen | metal only | 0 changes to base layers, placement, clock tree, ports and pins; 0 cells added, moved, removed or resized; 40 nets rerouted | no ECO: the gates are a stage of the flow; sign-off's frozen check finds ports, pins, pin order and outline equal to release 1.4's (G4c) |
 
 ## Open
 
