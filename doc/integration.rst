@@ -883,8 +883,9 @@ included, written by the same rules from build/grade/flow.
        1.25/1.125)
    * - IR drop at 1.25 times peak
      - 1.03% VDD, 1.12% VSS (run F16)
-     - not measured; about 1.16% and 1.24% expected, above release 1.2's
-       share (design review, finding 45)
+     - 1.31% VDD and 1.01% VSS in trial G4c (1.05% and 0.81% at the
+       workload, sign-off's ir check; not signed off), VDD above release
+       1.2's share (design review, finding 45)
 
 Until the grade has a release run, the chip should budget its own IR share
 from the expected figures above and leave at least the release's insertion

@@ -380,7 +380,37 @@ other endpoint meets 800 ps, and hold at FF is +7.3 ps.
    the ring SRAMs along the north edge and the spare groups in magenta
    boxes.
 
-``signoff run signoff/jdc_1250.toml`` was started on G4c's database in the
+``signoff run signoff/jdc_1250.toml -j 6`` ran on G4c's database in the
 trial clone (GDS from ``make grade-gds``, release 1.4's final database from
-run F19 for the frozen check) and had not ended when this record was
-written.
+run F19 for the frozen check). By the time of this record 26 of its checks
+had ended; ``drc``, ``mutants``, ``levels``, ``goals`` and ``record`` had not.
+Three failed:
+
+::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.024364 ns (at least 0), ref_in_tdata[45] to stream_data[45]$_DFF_P_/D; 23 of 24160 endpoints miss
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 1246 of 11552 registers' next states differ from the RTL: u_deblur.early_36[0][0], ...
+            note: 21 registers of the RTL have no partner: u_deblur.total_37[1][61], u_deblur.total_37[0][61], u_resampler.sum_32[1][59], ...
+
+``frozen`` passed (ports, pins, pin order and outline equal to release
+1.4's), and so did ``equiv``, ``gatesim``, ``bench``, ``crossings``, ``lvs``,
+``routing``, ``clocks``, ``sdc`` and ``ir`` (1.05% and 0.81% of drop at the
+workload, against 2.4%). The three failures are the next work:
+
+* ``slack``: the reference input paths above.
+* ``electrical``: the grade's scan gate takes the place of the port buffer
+  (specification, Flow of the 1.25 GHz grade), so each ``scan_out`` is driven
+  by the AND2 itself. A buffer must follow the gate, and the stitch and
+  restitch must then find the chain end through both cells.
+* ``rtl``: the register comparison pairs 21 RTL registers with nothing, the
+  top bits of the carry-save sums of the deblur and interpolator, which
+  synthesis removes as constant, and the registers that read them then
+  differ. ``equiv`` passes on the same netlists, so the logic is equal; the
+  RTL should not keep bits that are always constant.
+
+The database came from the RTL before the Icarus rewrite of the deblur's
+negative counts (finding 40), and the sign-off run read that RTL too.

@@ -33,10 +33,11 @@ Release 1.5 is in progress and not signed off. It adds the 1.25 GHz grade
 (`jdc_1250`, its own RTL define, flow, bench and sign-off configuration with
 release 1.4's ports, pins, pin order and outline frozen) and shift-mode timing
 models to every hand-off. No release run has been made. The grade's latest
-build is trial G4c: every endpoint meets 800 ps but 23 reference input paths
-(-24.3 ps at SS in the flow's report), insertion 348.0 ps, and its sign-off
-run had not ended when these figures were written (runs/, G1 onwards: the
-1.25 GHz grade).
+build is trial G4c: sign-off's frozen check holds it to release 1.4's ports,
+pins and outline, and its run failed three checks (setup on 23 reference
+input paths by 24.4 ps, a scan output gate without a port buffer, and the
+register comparison on constant carry-save bits); runs/, G1 onwards: the
+1.25 GHz grade.
 
 ## Targets and results
 
@@ -54,15 +55,15 @@ only, so figures on SRAM paths, power and IR are estimates.
 | Bench | sign-off bars | every run passes; lines 100%, branches 99.5%; mutants 27 of 30, control 17 of 20 | locked bench passes unchanged; extra bench of 3 runs; mutants 27 of 30, control 17 of 20 with it |
 | Size | about 50,000 cells, LAGS 5 to 9 | 71,835 cells synthesized at LAGS 5; 86,007 placed as sign-off counts them (release 1.2's 84,963 and 1,044 spares) | 66,648 cells synthesized (66,820 in G4b's build) |
 | Outline, die area | 1.5:1, 54% start; at most 47,322 um2 | core 261.792 x 174.960 um, 54.67% at the start; die 47,321.3 um2 | the same outline; 54.62% at the start (G4b) |
-| Setup | 0 ps, SS, TT, FF, both modes | +6.7 ps SS, +91.3 TT, +130.2 FF; shift +5.56 ns | -24.3 ps SS in the flow's final report: 23 reference input paths (G4c) |
+| Setup | 0 ps, SS, TT, FF, both modes | +6.7 ps SS, +91.3 TT, +130.2 FF; shift +5.56 ns | -24.4 ps SS in sign-off: 23 reference input paths (G4c) |
 | Hold | 0 ps, SS, TT, FF, both modes | +13.9 ps SS, +12.8 TT, +7.7 FF | +7.3 ps FF in the flow's final report (G4c) |
 | Slew | 320 ps at every pin | worst 289.1 ps | not measured |
 | Clock-pin slew, port register skew | 60 ps at TT; 5% of the period | 52.6 ps; 31.1 ps | 37.9 ps at TT (G4c's ECO); port skew not measured |
 | Skew, insertion delay | 80 ps over every sink; 350 ps from the clk pin | 43.8, 45.8, 50.0 ps; 345.2, 281.3, 248.9 ps (SS, TT, FF) | 43.7, 41.2, 44.2 ps; 348.0, 277.9, 243.1 ps (G4c) |
 | SLVT share | at most 28% of cells | 4.53% | not measured |
-| Routing, DRC, LVS | no marker, no open; no error class beyond a stock block's | 0, 0 (86,583 signal nets); pass | 0 router violations after the ECO (G4c); sign-off's checks not run |
+| Routing, DRC, LVS | no marker, no open; no error class beyond a stock block's | 0, 0 (86,583 signal nets); pass | routing and LVS pass in sign-off (G4c); DRC not finished |
 | Power | at the workload | 71.6 mW (40.3 SRAM, 6.9 clock) | not measured; about 80 mW expected |
-| Static IR drop | 3% at 1.25 times peak | 1.03% VDD, 1.12% VSS (run F16, release 1.2's grid); 0.83%, 0.89% at the workload | not measured; about 1.0% expected at the workload |
+| Static IR drop | 3% at 1.25 times peak | 1.03% VDD, 1.12% VSS (run F16, release 1.2's grid); 0.83%, 0.89% at the workload | 1.05% VDD, 0.81% VSS at the workload (G4c's sign-off run) |
 | Scan | every chain flushed; scan_out 0 in func mode | 16 chains (longest 668 flops), capture and func steps pass; four-state reset bench with all 16 scan_out bits passes | 16 gates on the scan outputs in the scan stage; flush and four-state on the final netlist not run |
 | Spares, decap | at least 80 groups, every cell within 50 um; at least 220 pF at TT | 87 groups of 12 cells, farthest cell 44.7 um; 225.0 pF (estimate) | 137 groups (G4b); 228.9 pF before the ECO, which removed 1,758 decaps (G4c) |
 | ECO 1 frozen | nothing of release 1.2 moved or removed, only tie nets rerouted | 957 spares added, 0 moved, removed or resized; 87 tie nets rerouted | no ECO: spares and decap are stages of the flow |
@@ -90,10 +91,12 @@ only, so figures on SRAM paths, power and IR are estimates.
 
 For the 1.25 GHz grade, besides the above:
 
-- It is not signed off: no release run has built it, and trial G4c misses
-  setup on the reference inputs by 24.3 ps, where hold cells no longer fit
-  the 350 ps that the input budget leaves; the port registers need a clock
-  at or before the mean arrival (record G4c).
+- It is not signed off: no release run has built it, and trial G4c failed
+  sign-off's slack, electrical and rtl checks (record G4c): the reference
+  inputs' hold cells no longer fit the 350 ps that the input budget leaves,
+  so the port registers need a clock at or before the mean arrival; each
+  scan output gate needs a port buffer after it; and the carry-save sums
+  keep top bits that synthesis removes as constant.
 - The grade's synthesized netlist changed after trial G4b's build (an RTL
   rewrite for Icarus, 66,648 cells against 66,820), so the release run's
   database will differ from the trials'.
@@ -102,9 +105,9 @@ For the 1.25 GHz grade, besides the above:
 - Global placement still spreads cells in its last iterations (HPWL +15.8% in
   G4b's last 10), though less than at a density of 0.62 (run G4).
 - The seed loop is at 13 of 13 cycles, with no cycle to spare.
-- The grade draws about 12% more power than release 1.4, so its IR drop is
-  above the share that the integration notes give release 1.2 (design review,
-  finding 45).
+- Its IR drop (1.05% VDD at the workload in G4c, 1.31% at 1.25 times peak)
+  is above the share that the integration notes give release 1.2 (design
+  review, finding 45).
 - The extra bench's runs count for the mutant check but not at a release,
   where four mutants and three control mutants survive the locked bench
   (26 of 30 and 17 of 20, above the bars of 26 and 14).
