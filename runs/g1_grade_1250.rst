@@ -406,11 +406,12 @@ workload, against 2.4%). The three failures are the next work:
   (specification, Flow of the 1.25 GHz grade), so each ``scan_out`` is driven
   by the AND2 itself. A buffer must follow the gate, and the stitch and
   restitch must then find the chain end through both cells.
-* ``rtl``: the register comparison pairs 21 RTL registers with nothing, the
-  top bits of the carry-save sums of the deblur and interpolator, which
-  synthesis removes as constant, and the registers that read them then
-  differ. ``equiv`` passes on the same netlists, so the logic is equal; the
-  RTL should not keep bits that are always constant.
+* ``rtl``: the register comparison pairs 21 RTL registers with nothing, all
+  of them top bits of the carry-save sums of the deblur and interpolator,
+  and 1,246 registers' next states differ, the first of them in the deblur.
+  ``equiv`` passes on the same netlists. Our reading, not yet traced, is that
+  synthesis removed those top bits as constant and the comparison then fails
+  on the registers that read them.
 
 The database came from the RTL before the Icarus rewrite of the deblur's
 negative counts (finding 40), and the sign-off run read that RTL too.

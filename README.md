@@ -36,7 +36,7 @@ models to every hand-off. No release run has been made. The grade's latest
 build is trial G4c: sign-off's frozen check holds it to release 1.4's ports,
 pins and outline, and its run failed three checks (setup on 23 reference
 input paths by 24.4 ps, a scan output gate without a port buffer, and the
-register comparison on constant carry-save bits); runs/, G1 onwards: the
+register comparison on carry-save bits); runs/, G1 onwards: the
 1.25 GHz grade.
 
 ## Targets and results
@@ -95,8 +95,9 @@ For the 1.25 GHz grade, besides the above:
   sign-off's slack, electrical and rtl checks (record G4c): the reference
   inputs' hold cells no longer fit the 350 ps that the input budget leaves,
   so the port registers need a clock at or before the mean arrival; each
-  scan output gate needs a port buffer after it; and the carry-save sums
-  keep top bits that synthesis removes as constant.
+  scan output gate needs a port buffer after it; and the register
+  comparison finds no partner for 21 top bits of the carry-save sums (cause
+  not yet traced).
 - The grade's synthesized netlist changed after trial G4b's build (an RTL
   rewrite for Icarus, 66,648 cells against 66,820), so the release run's
   database will differ from the trials'.
