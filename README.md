@@ -26,7 +26,8 @@ F19: one `make signoff THREADS=8 RECORD=1` from a clean clone gave `SIGNOFF
 PASS` on `jdc` (release 1.2), `jdc_eco1` (release 1.3) and `jdc_eco2`
 (release 1.4, every `scan_out` held at 0 while `test_mode` is low, by a
 metal-only ECO), every project script passed on each database, and
-`signoff run --release` passed on all three. signoff/pending is empty.
+`signoff run --release` passed on all three. signoff/pending holds only
+the grade's three misses of trial G4c.
 doc/releases.rst gives each release's run and what it left open.
 
 Release 1.5 is in progress and not signed off. It adds the 1.25 GHz grade
