@@ -307,7 +307,9 @@ so its ECO does the same as before.
 G4c: the ECO again with the decap cleared
 =========================================
 
-G4c reran G4b's routed ECO in the same clone with the clearing above. The
+G4c reran G4b's routed ECO in the same clone with the clearing above. Its
+flow is main's at f1fb2f9 but for the hold-cell message line, and its RTL
+is that of ca3d196, from before the Icarus rewrite (finding 40). The
 Vt swaps and hold passes came out as in G4b (157 swaps, setup +15.5 ps;
 hold passes moving 312, 208 and 33 cells to RVT), and the clock-pin slew at
 TT was 37.0 ps at worst against the 57 ps bound. Then:

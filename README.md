@@ -44,7 +44,8 @@ register comparison on carry-save bits); runs/, G1 onwards: the
 
 Release 1.4's database, run F19 (commit `89ae0df`), unless another run is
 named. The grade's column comes from its trials (runs G1 to G4c, run
-record G1 onwards) and its bench runs on main; its bars are release 1.4's
+record G1 onwards; G4c is the flow of `f1fb2f9` on the grade RTL of
+`ca3d196`) and its bench runs on main; its bars are release 1.4's
 with clk at 800 ps. Timing is at SS (0.63 V, 100 C) unless a corner is named, with 5% OCV,
 27 ps setup uncertainty and extracted parasitics. The SRAM views are typical
 only, so figures on SRAM paths, power and IR are estimates.
