@@ -20,7 +20,7 @@ grade: $(GRADE_DIR)/6_final.odb
 grade-synth: $(GRADE_DIR)/1_synth.v $(GRADE_REPORTS)/1_synth_timing.txt
 
 $(GRADE_DIR)/1_synth.hash: FORCE $(MACRO_LIBS)
-	$(call stage_hash,$(GRADE_RTL_FILES) $(MACRO_LIBS) flow/scripts/1_synth.tcl flow/scripts/abc_no_dc2.abc,$(SYNTH_SETTINGS) RTL_FILES)
+	$(call stage_hash,$(GRADE_RTL_FILES) $(MACRO_LIBS) flow/scripts/1_synth.tcl $(ABC_SCRIPT),$(SYNTH_SETTINGS) RTL_FILES)
 
 $(GRADE_DIR)/1_synth.v: $(GRADE_DIR)/1_synth.hash
 	yosys -c flow/scripts/1_synth.tcl -l $(GRADE_LOGS)/1_synth.log > /dev/null
