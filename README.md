@@ -134,7 +134,7 @@ constraints, sign-off's lock, design, bench, coverage and mutant checks on
 global placement, side by side on half the threads each, with their own
 checks and `signoff run --early`, and the four-state reset simulation on the
 RTL and the synthesized netlist. `.ci/run` on a clean clone of `ffb467a`
-(8 threads) took 11.9 minutes.
+(8 threads) took 11.7 minutes.
 
 ## Build and sign-off
 
