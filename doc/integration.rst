@@ -673,7 +673,8 @@ a buffer that holds back the last beat of a line sees TREADY high only at
 every second edge until that beat is taken (the interface specification,
 section Reference input stream). The buffer must also send a copy of a swath's
 last reference line after that line, or the swath's last live line passes
-without reference.
+without reference. It starts a swath only after enable is set for it, and it is
+reset after a swath that ends early, as the same section requires.
 
 The pixel source has no TREADY and must keep each line's 2,048 beats on
 consecutive cycles. A start of line in the padding of a broken line cuts that

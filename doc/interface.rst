@@ -170,7 +170,11 @@ pix_in, where the release needs five (specification, The 1.25 GHz grade).
 The reference buffer must send a copy of the swath's last line after it, so
 that the last live line has its following reference line. Without it the last
 live line of a swath passes with the no-reference flag. Software disables and
-re-enables the channel between swaths.
+re-enables the channel between swaths. The stream carries no swath boundary,
+so the buffer sends a swath's first line only after enable is set for that
+swath. When a swath ends early by a disable or a core reset, the buffer is
+reset before enable is set again, because a beat that it has offered cannot be
+withdrawn and would be taken as the next swath's line 0.
 
 Pixel output stream
 ===================
@@ -210,6 +214,9 @@ reg_rdata valid for a read. The requester then drops reg_req for at least one
 cycle before the next access. Inside, the request crosses to the core, which
 performs the access and returns an acknowledge. An access takes about six
 reg_clk cycles plus a few clk cycles.
+
+The requester drops reg_req while reg_rst_n is low. A request still high when
+the reset ends is taken as a new access.
 
 Registers
 =========
@@ -273,7 +280,8 @@ address that is not listed reads as zero and ignores writes.
      - word ``w`` (0 to 3) of record ``r`` (0 to 127) of the previous-line map
 
 Coefficients and limits are signed two's complement. The counters are cleared
-when enable is set.
+when enable is set. Counters and STATUS bits take their new value at most three
+cycles after the edge that registers the beat that causes the change.
 
 Reading the shift map
 ---------------------
@@ -282,12 +290,14 @@ A read of MAP[r][0] copies the whole 128-bit record ``r`` into a holding
 register and returns bits 31:0. Reads of MAP[r][1] to MAP[r][3] return words 1
 to 3 of the holding register, whatever ``r`` they name, so software reads word 0
 first and a record is never read torn. The line tag in bits 31:24 of word 0 tells
-which line the record came from. The map read is the previous-line map, which
-changes when the writer switches maps about 11 cycles into each line, or the
-frozen map while CONTROL.freeze is set. A line cut short switches the maps about
-11 cycles after the cut, and its words after its last window keep the records of
-an earlier line, as their line tags show. Before the first line after enable is
-complete, the map holds no defined data.
+which line the record came from.
+
+The map read is the previous-line map, or the frozen map while CONTROL.freeze
+is set. The previous-line map changes when the writer switches maps, in cycle
+2060 of a whole line, and in cycle ``b + 12`` of a line cut in its cycle ``b``.
+This holds in both grades. The words of a cut line after its last window keep
+the records of an earlier line, as their line tags show. Before the first line
+after enable is complete, the map holds no defined data.
 
 Collisions
 ==========
@@ -301,9 +311,16 @@ Collisions
    * - read of MAP word 0 during the map switch
      - the read returns a whole record of one line or the other; the line tag
        tells which
-   * - write of a coefficient, SEARCH or DEBLUR during a line
-     - takes effect from the next start of line. A write in the first 33 cycles
-       of a line is held until then, which delays its reg_ack
+   * - write of DEBLUR, DEBLUR_SIDE or an interpolator coefficient during a
+       line
+     - takes effect from the next start of line
+   * - write of SEARCH
+     - takes effect from the first line whose previous line reaches cycle 2036
+       after the write, and from line 0 when written while the channel is
+       disabled (specification, Seeds)
+   * - register write in the first 33 cycles of a line
+     - held until the line's start has passed cycle 32, which delays its
+       reg_ack (specification, Configuration)
    * - write of CONTROL.enable during a line
      - acts at line boundaries (specification, Enable and disable)
    * - STATUS write-1-to-clear in the cycle a new error is flagged

@@ -303,8 +303,9 @@ settings. A register write that the core would perform while a start of line
 is between the pix_in register and cycle 32 waits until no start is in that
 span. This takes at most 33 cycles unless lines shorter than 33 beats follow
 each other. A write therefore takes effect from a later line, and a
-line never mixes old and new settings. Software changes settings while the channel is disabled, or
-between lines with a margin of 16 cycles, when it needs to know the first line
+line never mixes old and new settings. Software changes settings while the
+channel is disabled, or between lines with a margin of 16 cycles (for SEARCH,
+before cycle 2020 of the line before), when it needs to know the first line
 that uses them.
 
 Reference ring
@@ -321,7 +322,8 @@ goes to slot ``n mod 4``.
 Reference lines are numbered by their framing, not by the ring's position.
 Each accepted beat is the next word of the line in progress. A line is complete
 after its 512th beat. Framing errors are handled as follows, and each one sets
-the sticky reference framing bit.
+the sticky reference framing bit. Faults of a line drained while the channel is
+disabled set no bit.
 
 * TLAST before the 512th beat: the beats so far are discarded, the line number
   is not advanced, and the next beat starts the same line number again from
@@ -334,14 +336,15 @@ Writing
 -------
 
 Reference line ``n`` may be written once live line ``n - 3`` has issued its last
-ring read, which frees the slot of line ``n - 4``. Lines 0 to 3 may be written at
-once after enable. The last read of a live line (window 127) is sampled in its
-cycles 2028 to 2030, so the first beat of line ``n`` can be accepted in cycle 2030
-of live line ``n - 3`` at the earliest. A line that is cut in its cycle ``b``
-(Framing of the live stream) issues no reads after the cut. If ``b`` is at most
-2027, the cut frees the slot as cycle 2027 of a whole line does, so the first
-beat can be accepted in cycle ``b + 3`` of the cut line. TREADY is high while
-all of these hold:
+ring read, which frees the slot of line ``n - 4``. Lines 0 to 3 may be written
+at once after enable. The last read of a live line (window 127) is sampled in
+its cycles 2028 to 2030, so the first beat of line ``n`` can be accepted in
+cycle 2030 of live line ``n - 3`` at the earliest. A line without reference
+frees the slot in its cycle 2027, as a line that reads does. A line that is cut
+in its cycle ``b`` (Framing of the live stream) issues no reads after the cut.
+If ``b`` is at most 2027, the cut frees the slot as cycle 2027 of a whole line
+does, so the first beat can be accepted in cycle ``b + 3`` of the cut line.
+TREADY is high while all of these hold:
 
 * the core is out of reset and the channel is enabled,
 * the slot of the line in progress may be written,
@@ -366,14 +369,14 @@ read. If beat 510 of line 6 (its 511th) is taken at edge ``e`` and beat 511 at
 TREADY is low at ``e + 2``, high at ``e + 3``, and so on at every second edge
 until beat 511 is taken. A sender that streams without pauses never sees this.
 
-While the channel is being disabled, TREADY stays high for the rest of a
-reference line that is in progress, and those beats are discarded through
-TLAST. Then TREADY stays low until enable is set again. This keeps the
-reference buffer's stream aligned to line boundaries across a disable. If enable
-is set again before that TLAST, the ring is emptied as usual and the rest of the
-line arrives as a short line, which is discarded with a framing error. While the
-beats after a 512th beat without TLAST are discarded, TREADY follows the rules
-above for the next line number.
+While the channel is being disabled, TREADY stays high, also in cycles 2036 to
+2043, for the rest of a reference line that is in progress, and those beats are
+discarded through TLAST. Then TREADY stays low until enable is set again. This
+keeps the reference buffer's stream aligned to line boundaries across a disable.
+If enable is set again before that TLAST, the ring is emptied as usual and the
+rest of the line arrives as a short line, which is discarded with a framing
+error. While the beats after a 512th beat without TLAST are discarded, TREADY
+follows the rules above for the next line number.
 
 The register write that clears enable acts at an edge ``d``. Beats taken up to
 edge ``d`` are handled as in an enabled channel, and TREADY at ``d + 1`` still
@@ -395,19 +398,19 @@ live stream, so the lag must stay below 32,768 lines.
 Reading and the no-reference decision
 -------------------------------------
 
-Window 0 of live line ``y + 1`` is read in cycle 2044 of live line ``y`` (cycle 0
-registers line ``y``'s first beat at pix_in, and lines are 2,048 cycles apart
-when they follow back to back). TREADY is low in cycles 2036 to 2043 of every
-live line, so a beat accepted before that window has been written when the read
-is taken. A line cut in its cycle ``b`` keeps only the cycles of that window up
-to ``b + 2``, and the cycles after them belong to the new line. For live line 0
-the window-0 read is taken as soon as reference lines 0 and 1 are complete, and
-is held until the start of line. That read is sampled three cycles after the
-last beat of line 1 is accepted and its data are ready four cycles later, so
-live line 0 has its reference only when the last beats of reference lines 0
-and 1 were accepted at least five cycles before its first beat is registered at
-pix_in. A beat accepted in cycle 2035, the last one before the TREADY-low
-window, is written in cycle 2037.
+Window 0 of live line ``y + 1`` is read in cycle 2044 of live line ``y``
+(cycle 0 registers line ``y``'s first beat at pix_in, and lines are 2,048 cycles
+apart when they follow back to back). TREADY is low in cycles 2036 to 2043 of every
+live line while the channel is enabled, so a beat accepted before that window
+has been written when the read is taken. A line cut in its cycle ``b`` keeps
+only the cycles of that window up to ``b + 2``, and the cycles after them belong
+to the new line. For live line 0 the window-0 read is taken as soon as reference
+lines 0 and 1 are complete, and is held until the start of line. That read is
+sampled three cycles after the last beat of line 1 is accepted and its data are
+ready four cycles later, so live line 0 has its reference only when the last
+beats of reference lines 0 and 1 were accepted at least five cycles before its
+first beat is registered at pix_in. A beat accepted in cycle 2035, the last one
+before the TREADY-low window, is written in cycle 2037.
 
 At its window-0 read a live line checks its three reference lines. If any of
 them is not complete, the line has no reference: its records and TUSER carry
@@ -493,19 +496,21 @@ One fakeram7_64x256 holds the 128 records of a line, two to a 256-bit word
 The pairing register collects two records and writes a word every 32 cycles.
 
 The current-line map is written during line ``y`` and the previous-line map
-holds line ``y - 1``. Word 63 of line ``y`` is written about 11 cycles into line
-``y + 1``, so the writer switches maps after it writes word 63, not at the start
-of line. Windows 0 and 1 of line ``y + 1`` are seeded before that switch, from
-a register copy of records 0 and 1 taken when word 0 of line ``y`` was written.
-The seed prefetch reads one word every two windows, from window 2 on, from the
-map that holds line ``y``. Register reads of the map follow the writer's switch.
+holds line ``y - 1``. Word 63 of line ``y`` is written after line ``y`` ends,
+when line ``y + 1`` may already have started (interface specification, Reading
+the shift map). The writer therefore switches maps after it writes word 63, not
+at the start of line. Windows 0 and 1 of line ``y + 1`` are seeded before that
+switch, from a register copy of records 0 and 1 taken when word 0 of line ``y``
+was written. The seed prefetch reads one word every two windows, from window 2
+on, from the map that holds line ``y``. Register reads of the map follow the
+writer's switch.
 
 A line that is cut after its window ``k`` (Framing of the live stream) writes
 its words 0 to ``k / 2``. When ``k`` is even, its last word holds record ``k``
-and zero in place of record ``k + 1``. The writer switches maps after that
-word, about 11 cycles after the cut, and the words after it keep the records
-that an earlier line wrote there. The line after a cut line has no reference,
-so it never seeds from those words.
+and zero in place of record ``k + 1``. The writer switches maps after that word
+(interface specification, Reading the shift map), and the words after it keep
+the records that an earlier line wrote there. The line after a cut line has no
+reference, so it never seeds from those words.
 
 When the freeze bit is set at a switch, the maps stop swapping. The frozen map
 keeps its line for read-out, and the writer rewrites the other map each line.
@@ -607,7 +612,8 @@ is broken or not.
      - the line is broken from the gap on
    * - TUSER on beat 1 to 2047
      - that beat
-     - the line is broken from that beat on, and the beat starts no line
+     - the line is broken from that beat on, and the beat starts no line. A
+       TLAST on that beat is the line's TLAST.
    * - TLAST before beat 2047
      - that beat
      - the line is broken from the beat after it
@@ -688,13 +694,13 @@ the pairing slips by one until the channel is enabled again.
 Enable and disable
 ==================
 
-Setting enable empties the ring, zeroes the line count and starts the reference
-line numbering from 0. The ingress accepts live pixels from the next start of
-line. Clearing enable lets a line in progress finish and drain through the
-36-cycle pipeline, and then closes the datapath clock gate. The ingress drops
-every beat while disabled. A line never leaves pix_out partly, apart from a
-broken line that a start in its padding cuts short (Framing of the live
-stream).
+Setting enable (a write that changes it from 0 to 1) empties the ring, zeroes
+the line count and starts the reference line numbering from 0. The ingress
+accepts live pixels from the next start of line. Clearing enable lets a line in
+progress finish and drain through the 36-cycle pipeline, and then closes the
+datapath clock gate. The ingress drops every beat while disabled. A line never
+leaves pix_out partly, apart from a broken line that a start in its padding cuts
+short (Framing of the live stream).
 
 Software sets enable again only once the channel is idle, at least 2,100 core
 cycles (about 1.9 us) after it cleared enable, so the last line has drained.
