@@ -38,26 +38,34 @@ module jdc_register_port (
     .sync_out (acknowledge_sync)
   );
 
+  // wait for the previous acknowledge to clear before a new request
+  logic request_take;
+
+  assign request_take = !reg_reset && state == IDLE && reg_req && !acknowledge_sync;
+
+  // The qualified fields have no reset. The core still sees a request for a few clk
+  // cycles after our reset drops it, and may take the access from them in that time.
+  always_ff @(posedge reg_clk) begin
+    if (request_take) begin
+      request_write   <= reg_write;
+      request_address <= reg_addr;
+      request_wdata   <= reg_wdata;
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
-      state           <= IDLE;
-      request         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= 12'd0;
-      request_wdata   <= 32'd0;
-      reg_ack         <= 1'b0;
-      reg_rdata       <= 32'd0;
+      state     <= IDLE;
+      request   <= 1'b0;
+      reg_ack   <= 1'b0;
+      reg_rdata <= 32'd0;
     end else begin
       reg_ack <= 1'b0;
       case (state)
         IDLE: begin
-          // wait for the previous acknowledge to clear before a new request
-          if (reg_req && !acknowledge_sync) begin
-            request         <= 1'b1;
-            request_write   <= reg_write;
-            request_address <= reg_addr;
-            request_wdata   <= reg_wdata;
-            state           <= WAITING;
+          if (request_take) begin
+            request <= 1'b1;
+            state   <= WAITING;
           end
         end
         WAITING: begin
@@ -77,6 +85,21 @@ module jdc_register_port (
           end
         end
       endcase
+    end
+  end
+
+  // read data must be stable from the reg_clk edge before it is taken to the edge after
+  logic [31:0] acknowledge_data_sampled;
+
+  always_ff @(posedge reg_clk) begin
+    acknowledge_data_sampled <= acknowledge_data;
+    if (!reg_reset && state == WAITING && acknowledge_sync && !request_write) begin
+      assert (acknowledge_data == acknowledge_data_sampled)
+        else $error("read data changed in the reg_clk cycle before it was taken");
+    end
+    if (!reg_reset && state == RELEASE && reg_ack && !request_write) begin
+      assert (acknowledge_data == reg_rdata)
+        else $error("read data changed in the reg_clk cycle after it was taken");
     end
   end
 

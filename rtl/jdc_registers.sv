@@ -1,9 +1,9 @@
 // Register file in the core domain and the core side of the register handshake.
 // A request level from reg_clk is synchronized, the access is performed once, and
-// the acknowledge level is held until the request falls. Writes wait while a line
-// start is on its way to the stages that copy the settings, so a write never
-// reaches a line that has already started. Reads of a shift-map record's first
-// word fetch the whole record into a holding register for the other three words.
+// the acknowledge level is held until the request falls. Writes of the settings
+// that a line copies wait while a line start is on its way to the stages that copy
+// them, so such a write never reaches a line that has already started. Reads of a
+// shift-map record's first word fetch the whole record into a holding register.
 module jdc_registers (
   input  logic         clk,
   input  logic         reset,
@@ -64,6 +64,7 @@ module jdc_registers (
   logic       is_line_count;
   logic       is_noref_count;
   logic       is_interp;
+  logic       is_setting;
   logic       is_map;
   logic [3:0] interp_phase;
   logic       interp_upper;
@@ -78,10 +79,38 @@ module jdc_registers (
   assign is_line_count  = word_address == 10'h008;
   assign is_noref_count = word_address == 10'h009;
   assign is_interp      = word_address[9:5] == 5'b00010;
+  assign is_setting     = is_search || is_deblur || is_deblur_side || is_interp;
   assign is_map         = word_address[9];
   assign interp_phase   = word_address[4:1];
   assign interp_upper   = word_address[0];
   assign map_word       = word_address[1:0];
+
+  // The fields must hold while the core can sample them
+  logic        request_sync_sampled;
+  logic [44:0] request_fields_sampled;
+
+  always_ff @(posedge clk) begin
+    request_sync_sampled   <= request_sync;
+    request_fields_sampled <= {request_write, request_address, request_wdata};
+    if (!reset && request_sync && request_sync_sampled) begin
+      assert ({request_write, request_address, request_wdata} == request_fields_sampled)
+        else $error("request fields changed while the synchronized request was high");
+    end
+  end
+
+  // After a core reset no access starts for 64 cycles. An acknowledge that the reset
+  // cleared may already be in the port's synchronizer, and the port takes
+  // acknowledge_data up to three reg_clk cycles later, so a repeated access must not
+  // reload it before then.
+  logic [5:0] restart_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      restart_count <= 6'd63;
+    end else if (restart_count != 6'd0) begin
+      restart_count <= restart_count - 6'd1;
+    end
+  end
 
   // access sequencing
   typedef enum logic [1:0] {
@@ -96,7 +125,7 @@ module jdc_registers (
   logic   read_strobe;
   logic   map_fetch;
 
-  assign start_access = state == IDLE && request_sync && !(request_write && config_hold);
+  assign start_access = state == IDLE && request_sync && restart_count == 6'd0 && !(request_write && is_setting && config_hold);
   assign write_strobe = start_access && request_write;
   assign map_fetch    = start_access && !request_write && is_map && map_word == 2'd0;
   assign read_strobe  = start_access && !request_write && !map_fetch;
