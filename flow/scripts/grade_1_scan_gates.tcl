@@ -13,32 +13,32 @@ set gate_port [$block findBTerm $::env(SCAN_GATE_SIGNAL)]
 if {$gate_port eq "NULL" || [$gate_port getNet] eq "NULL"} { error "no net on port $::env(SCAN_GATE_SIGNAL)" }
 set gate_net [$gate_port getNet]
 
-# Each scan_out's output buffer becomes an AND of the chain's end and
-# test_mode. The gate is not put in front of the buffer, as in release 1.4,
-# because the stitch and the restitch after the clock tree take the cell that
-# drives scan_out as the chain's last stage and move its A pin to each new
-# chain end, which would bypass such a gate. Until the chains are stitched, A
-# keeps the buffer's input, the RTL's tie-low.
+# Each scan_out gets an AND of the chain's end and test_mode in front of its
+# output buffer, so the port keeps a buffer of its own. The stitch and the
+# restitch after the clock tree find the gate behind that buffer by its name
+# and move the gate's chain pin, not the buffer's input, to each new chain
+# end. Until the chains are stitched, the chain pin keeps the RTL's tie-low.
 set report [open $report_dir/3_1_scan_gates.txt w]
-puts $report "# chain gate chain_net gate_net"
+puts $report "# chain gate chain_net gate_net gated_net"
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "no net on scan_out\[$chain\]" }
-  set out_net [$port getNet]
-  set driver [driver_of $out_net]
+  set driver [driver_of [$port getNet]]
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $buffer_cell} {
     error "scan_out\[$chain\] is not driven by a $buffer_cell"
   }
-  set buffer [$driver getInst]
-  set end_net [[$buffer findITerm $buffer_input] getNet]
+  set buffer_pin [[$driver getInst] findITerm $buffer_input]
+  set end_net [$buffer_pin getNet]
   if {$end_net eq "NULL"} { error "the buffer of scan_out\[$chain\] has no input net" }
-  odb::dbInst_destroy $buffer
 
+  set gated_net [odb::dbNet_create $block "scan_out_gated\[$chain\]"]
+  $buffer_pin disconnect
+  $buffer_pin connect $gated_net
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm $chain_pin] connect $end_net
   [$gate findITerm $gate_pin] connect $gate_net
-  [$gate findITerm $output_pin] connect $out_net
-  puts $report [list $chain [$gate getName] [$end_net getName] [$gate_net getName]]
+  [$gate findITerm $output_pin] connect $gated_net
+  puts $report [list $chain [$gate getName] [$end_net getName] [$gate_net getName] [$gated_net getName]]
 }
 close $report
 

@@ -36,7 +36,15 @@ proc stitch {chain flops head} {
   if {$out_buffer eq {} || [$out_buffer findITerm A] eq "NULL"} {
     error "scan_out\[$chain\] is not driven by a buffer"
   }
-  set buffer_input [$out_buffer findITerm A]
-  $buffer_input disconnect
-  $buffer_input connect $previous
+  set chain_input [$out_buffer findITerm A]
+
+  # A scan output gate in front of the buffer takes the chain's end on its
+  # chain pin instead, the first of SCAN_GATE_PINS
+  set gate_net [$chain_input getNet]
+  set gate_driver [expr {$gate_net eq "NULL" ? "NULL" : [driver_of $gate_net]}]
+  if {$gate_driver ne "NULL" && [[$gate_driver getInst] getName] eq "scan_out_gate_$chain"} {
+    set chain_input [[$gate_driver getInst] findITerm [lindex $::env(SCAN_GATE_PINS) 0]]
+  }
+  $chain_input disconnect
+  $chain_input connect $previous
 }
