@@ -213,7 +213,8 @@ holds all four until reg_ack. reg_ack is high for one reg_clk cycle, with
 reg_rdata valid for a read. The requester then drops reg_req for at least one
 cycle before the next access. Inside, the request crosses to the core, which
 performs the access and returns an acknowledge. An access takes about six
-reg_clk cycles plus a few clk cycles.
+reg_clk cycles plus a few clk cycles, and the first one after a core reset 64
+clk cycles more.
 
 The requester drops reg_req while reg_rst_n is low. A request still high when
 the reset ends is taken as a new access.
@@ -318,22 +319,26 @@ Collisions
      - takes effect from the first line whose previous line reaches cycle 2036
        after the write, and from line 0 when written while the channel is
        disabled (specification, Seeds)
-   * - register write in the first 33 cycles of a line
+   * - write of SEARCH, DEBLUR, DEBLUR_SIDE or an interpolator coefficient in
+       the first 33 cycles of a line
      - held until the line's start has passed cycle 32, which delays its
-       reg_ack (specification, Configuration)
+       reg_ack (specification, Configuration). Other writes and reads are
+       performed at once
    * - write of CONTROL.enable during a line
      - acts at line boundaries (specification, Enable and disable)
    * - STATUS write-1-to-clear in the cycle a new error is flagged
      - the new error stays set
    * - core reset with an access in flight
-     - the request waits; the core performs it after its reset ends, unless its
-       acknowledge had already been returned. Read data is the value at the time
-       the core performed the access. The read-data register has no reset. If
-       the reset clears the acknowledge before it has crossed back to reg_clk,
-       the core performs the access again after the reset, and a read returns
-       the value at that second access.
+     - the request waits, and the core starts no access until 64 clk cycles
+       after its reset ends. An access whose acknowledge had already reached
+       the register port returns with that access's read data. If the reset
+       clears the acknowledge before the port has seen it, the core performs
+       the access again after the wait, and a read returns the value at that
+       second access. The read-data register has no reset.
    * - register-port reset with an access in flight
-     - the request is dropped and no reg_ack is given. An access the core had
-       already taken completes; a write may or may not take effect.
+     - the request is dropped and no reg_ack is given. Address, write flag and
+       write data keep their values through the reset, so the core performs
+       the requested access or none. An access the core had already taken
+       completes, and a write may or may not take effect.
    * - reg_req raised while the previous acknowledge is still being returned
      - the request waits until the handshake is idle, then proceeds

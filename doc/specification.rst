@@ -299,11 +299,13 @@ registers into working registers at each start of line, and the search limits
 in cycle 2036 of the previous line (see Seeds). The interpolator table is
 copied when the line's first pair passes cycle 28 and the deblur coefficients
 when it passes cycle 32, so the last pairs of the previous line keep their own
-settings. A register write that the core would perform while a start of line
-is between the pix_in register and cycle 32 waits until no start is in that
-span. This takes at most 33 cycles unless lines shorter than 33 beats follow
-each other. A write therefore takes effect from a later line, and a
-line never mixes old and new settings. Software changes settings while the
+settings. A write of SEARCH, DEBLUR, DEBLUR_SIDE or an interpolator
+coefficient that the core would perform while a start of line is between the
+pix_in register and cycle 32 waits until no start is in that span. This takes
+at most 33 cycles unless lines shorter than 33 beats follow each other. Such a
+write therefore takes effect from a later line, and a line never mixes old and
+new settings. Every other write and every read is performed at once, so
+software can disable the channel or clear STATUS whatever the stream carries. Software changes settings while the
 channel is disabled, or between lines with a margin of 16 cycles (for SEARCH,
 before cycle 2020 of the line before), when it needs to know the first line
 that uses them.
@@ -735,10 +737,15 @@ an ASAP7 scan flip-flop.
 
 While the core is in reset, ref_in_tready and pix_out_tvalid are low, pixels are
 dropped, and a register request waits unacknowledged until the core is out of
-reset. After reset the channel is disabled, so the core accepts pixels from the
+reset. The core then starts no access for 64 cycles. An acknowledge that the
+reset cleared may already be in the register port's synchronizer, and the port
+takes the read data up to three reg_clk cycles after it, so the core must not
+perform the access again and reload the data before then. After reset the channel is disabled, so the core accepts pixels from the
 first start of line after software sets enable. A reset of the register
 domain alone drops its request and leaves the core running. An access that the
-core had already taken completes in the core.
+core had already taken completes in the core. The address, write flag and write
+data have no reset and change only when the port takes a new request, because
+the core still sees the dropped request for a few clk cycles.
 
 Clock gates are instantiated through ``jdc_clock_gate`` (ICGx1_ASAP7_75t_R, SE
 from scan_en) for the configuration registers, the peak search and shift-map
@@ -765,10 +772,11 @@ Clock-domain crossings
      - four-phase handshake, two flip-flops
    * - address, write flag, write data
      - qualified
-     - held from request to acknowledge
+     - held from request to acknowledge, and through a register-port reset
    * - read data
      - qualified
-     - held from acknowledge until the next request
+     - held from acknowledge until the next request, and through a core reset
+       by the core's wait of 64 cycles after it
    * - rst_n, reg_rst_n
      - synchronizer
      - two flip-flops in the domain, bypassed in test_mode
@@ -1821,7 +1829,7 @@ cycle 26 as released. The line delay's first address is registered in cycle
 27 and sampled in 28, the working interpolator table is copied as the line's
 first pair enters cycle 29, the interpolated pairs leave in cycle 34, and the
 deblur takes cycles 35 to 39. The deblur still captures its coefficients in
-cycle 32, so register writes wait over the same span as released, and it
+cycle 32, so settings writes wait over the same span as released, and it
 moves them to a working copy in cycle 34.
 
 Each new assertion holds a precomputed signal equal to its released form in
