@@ -66,7 +66,8 @@
       "+test=gaps",
       "+test=settings",
       "+test=reenable",
-      "+test=cuts"
+      "+test=cuts",
+      "+test=cut_tail"
     ]
   },
   "spec": "doc/specification.rst",

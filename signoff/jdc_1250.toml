@@ -36,3 +36,10 @@ reason = "the 1.25 GHz grade is a drop-in for release 1.4: the chip places eithe
 top = "jdc_1250_extra_tb"
 files = ["tests/jdc_1250_extra_tb.sv"]
 plusargs = ["+test=deadline +lead=6", "+test=deadline +lead=5", "+test=booth"]
+
+# Register accesses in live traffic and across resets, as in the release
+[[extra_bench]]
+top = "jdc_access_tb"
+files = ["tests/jdc_access_tb.sv"]
+plusargs = ["+test=disable", "+test=disable +stuck", "+test=status", "+test=port_reset", "+test=core_reset +at=ack",
+            "+test=core_reset +at=sample"]

@@ -1883,6 +1883,52 @@ def cuts():
     return scenario
 
 
+def cut_tail():
+    settings = [(model.SEARCH, 0x000E000E), (model.DEBLUR, 900), (model.DEBLUR_SIDE, coefficient_pair(120, 40))]
+    scenario, rng, image = new_run("cut_tail", 12, rows=33, settings=settings, offer=True)
+
+    # SEARCH pins every seed at a positive shift, so the taps of a cut line's
+    # last pairs read words from inside the line while the next line's first
+    # reads of the line delay are already under way. Each cut line is
+    # followed at once by a whole line without reference. SEARCH changes late
+    # in that line, after its copy and before the next cut line's.
+    plan = [(14, 604), (14, 1044), (14, 1201), (14, 333), (14, 1024), (10, 601), (10, 1333), (12, 905),
+            (16, 999), (17, 777), (19, 410), (21, 700), (2, 385), (3, 1649), (6, 817), (8, 1905)]
+    start = 1300
+    scenario.line(start, shifted(image[0], 14.6, rng))
+    start += LINE_BEATS
+    cut_lines = []
+    following_lines = []
+    for index, (seed, cut_at) in enumerate(plan):
+        row = 1 + 2 * index
+        cut_lines.append(scenario.line(start, shifted(image[row], seed + 0.6, rng), beats=cut_at,
+                                       tlast=cut_at - 1, error="early_tlast"))
+        start += cut_at
+        following_lines.append(scenario.line(start, shifted(image[row + 1], seed + 0.6, rng)))
+        if index + 1 < len(plan) and plan[index + 1][0] != seed:
+            following = plan[index + 1][0]
+            scenario.write(start + 1850, model.SEARCH, coefficient_pair(following, following))
+        start += LINE_BEATS
+    scenario.end = start + LATENCY + 200
+
+    def check(results):
+        facts = {
+            "every cut at its planned beat": [line.cut_at for line in cut_lines] == [cut for _, cut in plan],
+            "every cut line has reference": not any(line.no_reference for line in cut_lines),
+            "every line after a cut has none": all(line.no_reference for line in following_lines),
+            "every cut line's shifts within 2.5 pixels of its seed": all(
+                abs(record.shift - 16 * seed) <= 40 for (seed, _), line in zip(plan, cut_lines)
+                for record in line.result.records),
+        }
+
+        first = cut_lines[0].result.beats[602]
+        facts["line 1 beat 602 in window 37 at +14 to +16 pixels"] = 224 <= first.tuser & 0x7FF <= 256
+        return facts
+
+    scenario.checks = check
+    return scenario
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
@@ -1907,7 +1953,7 @@ def main():
                 raise VectorError(f"{scenario.name} does not cover what it should")
 
 
-RUNS = [workload, registers, resets, framing, search, reference, enable, gaps, settings, reenable, cuts]
+RUNS = [workload, registers, resets, framing, search, reference, enable, gaps, settings, reenable, cuts, cut_tail]
 
 if __name__ == "__main__":
     main()
