@@ -254,6 +254,34 @@ module jdc_resampler (
     end
   end
 
+  // A pair that ends a cut line before step 15 still needs the read that its
+  // window's next step would have issued, so that read takes the next cycle's
+  // slot. The line that cuts another has no reference and a zero shift, so the
+  // first read that it gives up serves only tap -1, which reads as zero.
+  // read_step equals step_26 outside that cycle
+  logic       cut_ahead;
+  logic       cut_read;
+  logic [3:0] read_step;
+
+  assign cut_ahead = valid_stage[26] && start_stage[25] && step_26 != 4'd15;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      cut_read  <= 1'b0;
+      read_step <= 4'd0;
+    end else if (valid_stage[25]) begin
+      cut_read  <= cut_ahead;
+      read_step <= start_stage[25] && !cut_ahead ? 4'd0 : step_26 + 4'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset) begin
+      assert (!(window_take && cut_read) || next_window[10:0] == 11'd0)
+        else $error("line after a cut has a shift");
+    end
+  end
+
   // read schedule: word 0 and 1 of the window first, then the upper word of
   // pair m one cycle before that pair is assembled, each address registered
   // at the macro
@@ -263,10 +291,10 @@ module jdc_resampler (
   assign window_word = window_address[7:2];
 
   always_comb begin
-    if (step_26 == 4'd1) begin
+    if (read_step == 4'd1) begin
       word_step = 6'd1;
     end else begin
-      word_step = 6'({4'd0, window_address[1:0]} + {1'b0, step_26, 1'b0} + 6'd4) >> 2;
+      word_step = 6'({4'd0, window_address[1:0]} + {1'b0, read_step, 1'b0} + 6'd4) >> 2;
     end
   end
 
@@ -276,7 +304,7 @@ module jdc_resampler (
     end else begin
       delay_read <= valid_stage[26];
     end
-    delay_read_address <= step_26 == 4'd0 ? first_address[7:2] : window_word + word_step;
+    delay_read_address <= step_26 == 4'd0 && !cut_read ? first_address[7:2] : window_word + word_step;
   end
 
   // read words held by their index modulo 4
@@ -825,6 +853,34 @@ module jdc_resampler (
     end
   end
 
+  // A pair that ends a cut line before step 15 still needs the read that its
+  // window's next step would have issued, so that read takes the next cycle's
+  // slot. The line that cuts another has no reference and a zero shift, so the
+  // first read that it gives up serves only tap -1, which reads as zero.
+  // read_step equals step_26 outside that cycle
+  logic       cut_ahead;
+  logic       cut_read;
+  logic [3:0] read_step;
+
+  assign cut_ahead = valid_stage[26] && start_stage[25] && step_26 != 4'd15;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      cut_read  <= 1'b0;
+      read_step <= 4'd0;
+    end else if (valid_stage[25]) begin
+      cut_read  <= cut_ahead;
+      read_step <= start_stage[25] && !cut_ahead ? 4'd0 : step_26 + 4'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset) begin
+      assert (!(window_take && cut_read) || next_window[10:0] == 11'd0)
+        else $error("line after a cut has a shift");
+    end
+  end
+
   // read schedule: word 0 and 1 of the window first, then the upper word of
   // pair m one cycle before that pair is assembled
   logic [5:0] word_step;
@@ -833,15 +889,15 @@ module jdc_resampler (
   assign window_word = window_address[7:2];
 
   always_comb begin
-    if (step_26 == 4'd1) begin
+    if (read_step == 4'd1) begin
       word_step = 6'd1;
     end else begin
-      word_step = 6'({4'd0, window_address[1:0]} + {1'b0, step_26, 1'b0} + 6'd4) >> 2;
+      word_step = 6'({4'd0, window_address[1:0]} + {1'b0, read_step, 1'b0} + 6'd4) >> 2;
     end
   end
 
   assign delay_read         = valid_stage[26];
-  assign delay_read_address = step_26 == 4'd0 ? first_address[7:2] : window_word + word_step;
+  assign delay_read_address = step_26 == 4'd0 && !cut_read ? first_address[7:2] : window_word + word_step;
 
   // read words held by their index modulo 4
   logic [1:0]  pending_slot;
