@@ -583,7 +583,12 @@ span two words. The
 window's first two words are read in cycles 27 and 28, and after that the upper
 word of each pair is read one cycle before the pair's taps are aligned, so the
 16 pairs of a window need at most 16 reads and the next window's first read in
-cycle 27 never collides with them. The seed is clamped to 32 pixels and the lag adds ``H + 1``, so the
+cycle 27 never collides with them. A line cut before the last pair of its
+window would lose the reads of that window's later steps, which its last pair
+may need. The line that cuts it has no reference and so a zero shift, and its
+first read would only serve tap -1, which reads as zero. That read slot
+therefore serves the cut line's last pair with the read that the cut window's
+next step would have issued. The seed is clamped to 32 pixels and the lag adds ``H + 1``, so the
 shift is under 36.5 pixels; with the interpolator's taps and the deblur's reach
 the furthest pixel needed ahead is 40 pixels (arriving 20 cycles after the
 pixel it serves) and the furthest behind is under 60 cycles old.
