@@ -142,9 +142,9 @@ record then comes from an earlier line.
 Runs
 ====
 
-Each run takes well under one second of CPU in Verilator, and the eleven
-together took 1.6 s of simulation in ``signoff run signoff/jdc.toml --only
-design,bench``.
+Each run takes well under one second of CPU in Verilator, and the twelve
+together took about 1.5 s of simulation in ``signoff run signoff/jdc.toml
+--only design,bench``.
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +266,17 @@ design,bench``.
        generator checks that the second burst's first two lines differ in
        TUSER, and that taps reading the next line would change the cut line's
        output. Review finding 17.
+   * - ``cut_tail``
+     - Specification, Start of line in the padding, with the line delay's read
+       schedule: sixteen lines cut short at beats from 333 to 1905, each cut
+       by a whole line without reference in the next cycle. SEARCH pins every
+       seed at a positive shift (+14 for the first five, then +10 to +21 and
+       +2 to +8), so the taps of a cut line's last pairs read words from
+       inside the line while the next line's first reads of the line delay
+       are already under way. DEBLUR is 900, DEBLUR_SIDE 120 and 40. The
+       generator checks each cut, that each cut line has reference and each
+       line after it none, and that every cut line's shifts lie within 2.5
+       pixels of its seed.
 
 Start of line in the padding
 ============================
@@ -363,6 +374,80 @@ reference line``, cycle 7949), and the other runs pass. With the registered
 port, all ten runs pass in ``signoff run signoff/jdc.toml --only design,bench``
 (21 s for the ten runs). The coverage and mutant figures below are from the
 RTL before this change.
+
+Cut lines and the register handshake
+====================================
+
+Three faults of the RTL, in both grades, each got a test that fails on the RTL
+from before its fix. The ``cut_tail`` run of the locked bench covers the last
+pairs of a cut line, and tests/jdc_access_tb.sv (``[[extra_bench]]`` of
+signoff/jdc.toml and signoff/jdc_1250.toml) covers register accesses in live
+traffic and across a reset of either domain. The access bench drives the ports
+and checks them itself, and reads no vector file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - What it checks
+   * - ``test=disable``
+     - Enable, then one-beat lines back to back (TUSER and TLAST on every
+       beat), and CONTROL = 0 written 750 cycles later. reg_ack must come
+       within 20 reg_clk cycles, about three times the interface's access
+       time. Then the running line leaves whole, no line starts after the
+       acknowledge, TREADY stays low, and LINE_COUNT equals the lines that
+       left.
+   * - ``test=disable,stuck``
+     - The same with TUSER stuck high, which gives two-beat lines back to
+       back.
+   * - ``test=status``
+     - A STATUS clear in the same traffic, acknowledged within 20 reg_clk
+       cycles, and a clear after the stream stops that reads back 0.
+   * - ``test=port_reset``
+     - A SEARCH write (address 0x00C, data 0x00000003) held by a start of
+       line meets reg_rst_n low for four reg_clk cycles with reg_req dropped.
+       The held write would be performed at the first clk edge after the
+       reg_clk edge at which the port's reset acts, and the run checks that
+       edge against its plan. CONTROL, STATUS, DEBLUR, DEBLUR_SIDE and
+       LINE_COUNT must be unchanged, SEARCH must read its old or its new
+       value, and no stray reg_ack may come.
+   * - ``test=core_reset,at=ack``
+     - A read of LINE_COUNT, which counts one line a cycle, with rst_n low
+       for four cycles from two clk edges after the core's acknowledge.
+       reg_rdata must be 0 or within 2 of the first read's count, and the
+       access must complete.
+   * - ``test=core_reset,at=sample``
+     - The same, timed so that a repeated read would reload the read data at
+       the last clk edge before the port takes it.
+
+Two assertions in the RTL state the crossing's rule for the zero-delay runs.
+The first (rtl/jdc_registers.sv) fires when the address, write flag or write
+data changes while the synchronized request is high. The second
+(rtl/jdc_register_port.sv) fires when the read data changes in the reg_clk
+cycle before the port takes it or in the cycle after. Synthesis ignores both.
+
+With the RTL from before the fixes, ``signoff run signoff/jdc.toml --only
+design,bench`` fails ``cut_tail`` at output line 1, beat 602 (tdata 55a42e5d,
+expected 50a92cb4), and the other eleven runs pass. The grade fails it at the
+same beat. The access bench was built with sign-off's Verilator options and
+run by hand on that RTL with the two assertions added: ``disable``, its
+``stuck`` form and ``status`` fail (``write of 004 got no reg_ack within 20
+reg_clk cycles``), ``port_reset`` fails on the first assertion and
+``core_reset,at=sample`` on the second. Without the assertions the last two
+pass at the ports, because a zero-delay run of the old RTL performs a read of
+address 0x000 instead of the held write, and its repeated read never falls on
+the port's sampling edge exactly. With the fixes, all twelve runs of the
+locked bench and all six of the access bench pass on both grades.
+
+Not tested: a word of reg_rdata mixed from two values, and a held write taken
+from fields whose bits change at different times, both need delays. They rest
+on the two assertions, and no timed simulation was run.
+Sign-off's ``bench`` check does not run an extra bench, so the access bench
+runs in the coverage and mutant checks and was never run on a netlist. A
+stream of short lines still holds writes of the settings on a disabled
+channel, because the hold follows every start of line whether the channel is
+enabled or not.
 
 Running the bench
 =================
