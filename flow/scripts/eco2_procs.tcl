@@ -37,8 +37,14 @@ proc route_changed {block nets report obstructions} {
   release_nets $held
   foreach obstruction $blocked { odb::dbObstruction_destroy $obstruction }
 
+  # A marker against this route's own obstructions goes with them, and the
+  # next check of the wires judges that place again
+  set markers {}
+  foreach marker [report_markers $report] {
+    if {"obstruction:" ni [dict get $marker sources]} { lappend markers $marker }
+  }
   set names [lmap net $nets {$net getName}]
-  set left [changed_markers [report_markers $report] $names]
+  set left [changed_markers $markers $names]
   if {[llength $left]} { error "route of the changed nets left violations on [lsort -unique [lmap marker $left {lindex $marker 0}]]" }
   foreach net $nets {
     if {[$net getWire] eq "NULL"} { error "[$net getName] has no wires" }
