@@ -1,4 +1,4 @@
-# Sign-off configuration of ECO 2 on release 1.3: every scan output gated by
+# Sign-off configuration of ECO 2 on ECO 1: every scan output gated by
 # test_mode through a spare AND function, in metal only, under the same limits
 include = ["signoff/jdc.limits.toml", "signoff/jdc.common.toml"]
 design = "design.json"
@@ -23,12 +23,12 @@ sdc = ["flow/constraints/jdc_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/jdc_shift.sdc"]
 
-# The start is release 1.3's final database, as make builds it
+# The start is ECO 1's final database, as make builds it
 [frozen]
 start = "$start_dir/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["scan_out*"]
-reason = "every scan_out now comes from its chain's end through a spare AND function of release 1.3 with test_mode (the check names the change by port); the gates are spare_046_and2, _ao22, _oa21, spare_060_and2, _ao22, _oa21, spare_105_and2, _ao22, _oa21, spare_113_and2, _oa21, spare_127_ao22, spare_128_and2, _oa21, spare_130_and2 and _ao22"
+reason = "every scan_out now comes from its chain's end through a spare AND function of ECO 1 with test_mode (the check names the change by port); the spares that the gates use follow ECO 1's placement and are listed in build/eco2/flow/reports/eco2_1_scan_gates.txt"
 
 # Metal only: no cell added, moved, removed or resized
 [[goal]]
