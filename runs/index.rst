@@ -621,3 +621,23 @@ macro area. The last column names the record of each run that decided something.
      - 0 (ECO route)
      - 26,239
      - G1 onwards, section G4c
+   * - F20
+     - abcbc9c; clean clone
+     - make signoff RECORD=1 on the fixed RTL: SIGNOFF PASS on jdc and jdc_eco1 with every project step passing; ECO 2's build stopped in its repair route and the grade's routed ECO was stopped by the machine's memory; stopped after ECO 1's steps
+     - +9.1 (sign-off, jdc)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,154
+     - F20: the layouts of the fixed RTL
+   * - F20a
+     - b7680f0 on F20's ECO 1 database
+     - ECO 2 again with the repair route's fix: SIGNOFF PASS on jdc_eco2, every project step passing
+     - +9.1 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 26,273
+     - F20, section F20a
