@@ -641,3 +641,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (sign-off)
      - 26,273
      - F20, section F20a
+   * - F20b
+     - abcbc9c, F20's routed grade database; 6 threads
+     - the grade's ECO, final database and hand-off again; sign-off of frozen, equiv, rtl, slack, electrical, clocks, structure, routing and ir: setup on 59 reference input paths and the register comparison fail, port buffers now pass; the clock tree misses its insertion and skew bars
+     - -71.0 (flow, final), -73.9 (sign-off)
+     - -1,551.7
+     - +6.1 (FF)
+     - 0
+     - 0 (ECO route)
+     - 26,358 (flow's design area)
+     - F20, section F20b
