@@ -149,7 +149,7 @@ constraints, sign-off's lock, design, bench, coverage and mutant checks on
 `jdc_eco1` and `jdc_eco2`, the flows of release 1.2 and of the grade through
 global placement, side by side on half the threads each, with their own
 checks and `signoff run --early`, and the four-state reset simulation on the
-RTL and the synthesized netlist. `.ci/run` on a clean clone of `ffb467a`
+RTL and the synthesized netlist. `.ci/run` on a clean clone of `6062b1d`
 (8 threads) took 11.7 minutes.
 
 ## Build and sign-off
