@@ -62,9 +62,9 @@ so figures on SRAM paths, power and IR are estimates.
 |---|---|---|---|
 | Throughput, latency | 2,048 cycles a line; fixed, at most 40 cycles | 2,048; 36, constant | 2,048; 39, constant (locked bench on the grade's RTL) |
 | Seed loop | at most 13 cycles | 11 by schedule; the RTL assertion held in every bench run and caught the planted fault | 13 with the SRAM read counted; the grade's assertion held in every bench run |
-| Bench | sign-off bars | every run passes; lines 100%, branches 99.5%; mutants 28 of 30, control 17 of 20 by the locked bench alone | every run passes; mutants 27 of 30, control 17 of 20 by the locked bench alone |
-| Size | about 50,000 cells, LAGS 5 to 9 | 71,804 cells synthesized at LAGS 5; 86,427 placed as sign-off counts them (85,347 before ECO 1) | 66,648 cells synthesized |
-| Outline, die area | 1.5:1, 54% start; at most 47,322 um2 | core 261.792 x 174.960 um, 54.66% at the start; die 47,321.3 um2 | the same outline; 54.67% at the start |
+| Bench | sign-off bars | every run passes; lines 100%, branches 99.5%; mutants 28 of 30, control 17 of 20 by the locked bench alone | every run passes; mutants 27 of 30, control 17 of 20 by the locked bench alone (sign-off's mutant check on `9d7c5e2`, the RTL and tests of `abcbc9c`) |
+| Size | about 50,000 cells, LAGS 5 to 9 | 71,804 cells synthesized at LAGS 5; 86,427 placed as sign-off counts them (85,347 before ECO 1) | 67,113 cells synthesized (F20) |
+| Outline, die area | 1.5:1, 54% start; at most 47,322 um2 | core 261.792 x 174.960 um, 54.66% at the start; die 47,321.3 um2 | the same outline; 54.67% at the start (F20b) |
 | Setup | 0 ps, SS, TT, FF, both modes | +9.1 ps SS, +203.4 TT, +256.2 FF; shift +5.55 ns | -73.9 ps SS in sign-off: 59 reference input paths (F20b) |
 | Hold | 0 ps, SS, TT, FF, both modes | +23.0 ps SS, +14.4 TT, +6.4 FF | +6.1 ps FF in the flow's final report (F20b) |
 | Slew | 320 ps at every pin | worst 290.2 ps | worst 281.5 ps (F20b) |
@@ -92,7 +92,8 @@ so figures on SRAM paths, power and IR are estimates.
   (verification). DRC runs on sign-off's sample of 98 of the die's 486
   windows.
 - The layouts of release 1.2's flow and of ECO 1 leave scan_out unreset in
-  func mode (four-state bench on their final netlists); ECO 2 mends it.
+  func mode, as releases 1.2 and 1.3 did (their four-state bench runs on the
+  RTL and the synthesized netlist only); ECO 2 mends it.
 - ECO 2 times nothing before it routes, and its cost leaves out the
   `test_mode` wire (design review, findings 32, 33).
 - The register handshake across a reset has no timed simulation: a read word
@@ -106,8 +107,9 @@ so figures on SRAM paths, power and IR are estimates.
 - Some tiles keep fewer spare groups than the plan's targets (record X1 to
   X12).
 - The grade's routed ECO needs about 16 GB, and the machine's memory handler
-  stopped it twice in F20 while sign-off runs shared the machine; `make
-  signoff` starts the grade's build beside release 1.2's sign-off.
+  stopped it in F20 and in the first start of F20b while sign-off runs shared
+  the machine; `make signoff` starts the grade's build beside release 1.2's
+  sign-off.
 
 For the 1.25 GHz grade, besides the above:
 
@@ -150,7 +152,7 @@ constraints, sign-off's lock, design, bench, coverage and mutant checks on
 global placement, side by side on half the threads each, with their own
 checks and `signoff run --early`, and the four-state reset simulation on the
 RTL and the synthesized netlist. `.ci/run` on a clean clone of `6062b1d`
-(8 threads) took 11.7 minutes.
+(8 threads) took 11.7 minutes; the commits after it change only the README.
 
 ## Build and sign-off
 
