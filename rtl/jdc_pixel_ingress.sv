@@ -192,7 +192,7 @@ module jdc_pixel_ingress (
     end
   end
 
-  assign start_candidate = start_beat;
+  assign start_candidate = emit_start;
   assign active          = accepting || mode == RUN;
 
 endmodule
