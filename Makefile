@@ -193,10 +193,13 @@ ci: test-model test-flow-procs ci-function
 # even when an earlier one fails, and the target fails at the end if any did;
 # each step's exit code and time go to build/signoff-steps.txt, and the
 # background builds log to build/eco-builds.log and build/grade-build.log.
+# The grade's routed ECO needs about 16 GB, and beside a sign-off run and
+# ECO 1's build it ran out of the machine's 47 GB (run F20), so that route
+# and every sign-off run take build/memory.lock in turn.
 # RECORD=1 writes runs/signoff.csv from the four runs.
 SIGNOFF_JOBS ?= 6
 GRADE_THREADS ?= 6
-SIGNOFF_STEPS := signoff-jdc check-skew scan-flush four-state vt-share check-floorplan check-handoff \
+SIGNOFF_STEPS := check-skew scan-flush four-state vt-share check-floorplan check-handoff signoff-jdc \
   signoff-jdc_eco1 eco1-check-skew eco1-scan-flush eco1-four-state eco1-vt-share eco1-check-floorplan \
   eco1-check-handoff eco1-figures \
   signoff-jdc_eco2 eco2-check-skew eco2-scan-flush eco2-four-state eco2-vt-share eco2-check-floorplan \
@@ -205,7 +208,7 @@ SIGNOFF_STEPS := signoff-jdc check-skew scan-flush four-state vt-share check-flo
   grade-check-handoff grade-figures
 signoff: views
 	@: > build/signoff-steps.txt; rm -f build/eco1-built build/eco2-built build/grade-built; status=0; \
-	( start=$$(date +%s); $(MAKE) THREADS=$(GRADE_THREADS) grade-gds grade-handoff; rc=$$?; \
+	( start=$$(date +%s); $(MAKE) THREADS=$(GRADE_THREADS) ROUTE_LOCK=$(CURDIR)/build/memory.lock grade-gds grade-handoff; rc=$$?; \
 	  echo "grade-build $$rc $$(( $$(date +%s) - start )) s" >> build/signoff-steps.txt; echo $$rc > build/grade-built \
 	) > build/grade-build.log 2>&1 & \
 	start=$$(date +%s); $(MAKE) gds handoff; rc=$$?; \
@@ -226,7 +229,7 @@ signoff: views
 	  done; \
 	  start=$$(date +%s); \
 	  case $$step in \
-	    signoff-*) signoff run signoff/$${step#signoff-}.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) ;; \
+	    signoff-*) flock build/memory.lock signoff run signoff/$${step#signoff-}.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) ;; \
 	    *) $(MAKE) $$step ;; \
 	  esac; rc=$$?; \
 	  echo "$$step $$rc $$(( $$(date +%s) - start )) s" >> build/signoff-steps.txt; [ $$rc -eq 0 ] || status=1; \

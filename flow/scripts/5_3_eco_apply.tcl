@@ -49,10 +49,16 @@ exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_buffe
 # point, with those pins' nets added to the ones that lose their wires
 set list $flow_dir/5_3_eco_no_access.txt
 file delete -force $list
+# With ROUTE_LOCK set, the route takes that lock file first, so that make
+# signoff never runs this route (about 16 GB for the grade) beside a sign-off.
+set route_command [list openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_route.tcl]
+if {[info exists ::env(ROUTE_LOCK)] && $::env(ROUTE_LOCK) ne ""} {
+  set route_command [linsert $route_command 0 flock $::env(ROUTE_LOCK)]
+}
 for {set attempt 1} {1} {incr attempt} {
   set log $::env(LOG_DIR)/5_3_eco_route_$attempt.log
   set failed [catch {
-    exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_route.tcl >& $log
+    exec {*}$route_command >& $log
   }]
   set handle [open $log]
   set text [read $handle]
