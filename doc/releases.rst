@@ -28,8 +28,8 @@ What stands on main:
 - The grade's RTL changes under the define ``JDC_1250`` (specification, The
   1.25 GHz grade): SRAM inputs from registers, a deeper pixel path (latency
   39), shallower correlator, tournament and dividers, and clock-gate enables
-  from a reset net of their own. Without the define the RTL and the
-  synthesized netlist are release 1.4's (md5 a53c0236).
+  from a reset net of their own. Without the define the RTL is release
+  1.4's with the three fixes below.
 - design_1250.json and signoff/jdc_1250.toml with the locked grade limits,
   the grade's own modes, release 1.4's ports, pins, pin order and outline as
   a ``[frozen]`` table, and an extra bench for the line-0 deadline and the
