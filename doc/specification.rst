@@ -300,15 +300,16 @@ in cycle 2036 of the previous line (see Seeds). The interpolator table is
 copied when the line's first pair passes cycle 28 and the deblur coefficients
 when it passes cycle 32, so the last pairs of the previous line keep their own
 settings. A write of SEARCH, DEBLUR, DEBLUR_SIDE or an interpolator
-coefficient that the core would perform while a start of line is between the
-pix_in register and cycle 32 waits until no start is in that span. This takes
-at most 33 cycles unless lines shorter than 33 beats follow each other. Such a
-write therefore takes effect from a later line, and a line never mixes old and
-new settings. Every other write and every read is performed at once, so
-software can disable the channel or clear STATUS whatever the stream carries. Software changes settings while the
-channel is disabled, or between lines with a margin of 16 cycles (for SEARCH,
-before cycle 2020 of the line before), when it needs to know the first line
-that uses them.
+coefficient that the core would perform while a start of line that the ingress
+takes is between the pix_in register and cycle 32 waits until no start is in
+that span. This takes at most 33 cycles unless lines shorter than 33 beats
+follow each other. Such a write therefore takes effect from a later line, and
+a line never mixes old and new settings. Every other write and every read is
+performed at once, so software can disable the channel or clear STATUS
+whatever the stream carries. Software changes settings while the channel is
+disabled, or between lines with a margin of 16 cycles (for SEARCH, before
+cycle 2020 of the line before), when it needs to know the first line that uses
+them.
 
 Reference ring
 ==============
