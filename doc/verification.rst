@@ -378,7 +378,7 @@ RTL before this change.
 Cut lines and the register handshake
 ====================================
 
-Three faults of the RTL, in both grades, each got a test that fails on the RTL
+Four faults of the RTL, in both grades, each got a test that fails on the RTL
 from before its fix. The ``cut_tail`` run of the locked bench covers the last
 pairs of a cut line, and tests/jdc_access_tb.sv (``[[extra_bench]]`` of
 signoff/jdc.toml and signoff/jdc_1250.toml) covers register accesses in live
@@ -420,6 +420,15 @@ and checks them itself, and reads no vector file.
    * - ``test=core_reset,at=sample``
      - The same, timed so that a repeated read would reload the read data at
        the last clk edge before the port takes it.
+   * - ``test=disabled_write``
+     - The channel stays disabled after reset while one-beat lines arrive back
+       to back. From 500 cycles in, DEBLUR (0x00000384), DEBLUR_SIDE, SEARCH
+       and INTERP_B[5] are written, and each write must be acknowledged within
+       20 reg_clk cycles and read back. No line may leave pix_out, TREADY stays
+       low, and LINE_COUNT, STATUS and CONTROL read 0.
+   * - ``test=disabled_write,stuck``
+     - The same with TUSER stuck high and no TLAST, so every beat still
+       carries a start of line.
 
 Two assertions in the RTL state the crossing's rule for the zero-delay runs.
 The first (rtl/jdc_registers.sv) fires when the address, write flag or write
@@ -440,14 +449,31 @@ address 0x000 instead of the held write, and its repeated read never falls on
 the port's sampling edge exactly. With the fixes, all twelve runs of the
 locked bench and all six of the access bench pass on both grades.
 
+The fourth fault held settings writes on a disabled channel. The hold took
+every beat with TUSER at the pix_in register as a start of line, including the
+beats that a disabled ingress drops, so one-beat lines back to back or a TUSER
+stuck high held a write of DEBLUR for as long as they came. The hold now
+follows only the starts that the ingress takes. We built the access bench with
+sign-off's Verilator options and ran it by hand on both grades, with the
+ingress's old line in a copy of the RTL. Both ``disabled_write`` runs fail at
+the first write, in the release with::
+
+   BENCH FAIL disabled_write: write of 010 got no reg_ack within 20 reg_clk cycles (cycle 893)
+
+and in the grade with the same line at cycle 929. The other six runs pass on
+that RTL. With DEBLUR_SIDE, SEARCH or INTERP_B[5] moved to the first write in a
+copy of the run, the release fails the same way on that register. With the fix, each of the four writes is
+acknowledged after 4 or 5 reg_clk cycles in both grades, and all eight runs of
+the access bench pass.
+
 Not tested: a word of reg_rdata mixed from two values, and a held write taken
 from fields whose bits change at different times, both need delays. They rest
 on the two assertions, and no timed simulation was run.
 Sign-off's ``bench`` check does not run an extra bench, so the access bench
-runs in the coverage and mutant checks and was never run on a netlist. A
-stream of short lines still holds writes of the settings on a disabled
-channel, because the hold follows every start of line whether the channel is
-enabled or not.
+runs in the coverage and mutant checks and was never run on a netlist. On an
+enabled channel, lines shorter than 33 beats back to back still hold a settings
+write for as long as they come, as the specification allows (Configuration),
+and no run writes a setting in such a stream.
 
 Running the bench
 =================

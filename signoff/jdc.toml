@@ -18,10 +18,11 @@ name = "shift"
 sdc = ["flow/constraints/jdc_shift.sdc"]
 
 # Register accesses in live traffic and across resets: a disable and a STATUS
-# clear among short lines back to back, a held SEARCH write that meets a
-# register-port reset, and a read whose acknowledge meets a core reset
+# clear among short lines back to back, settings written on a disabled channel
+# in the same traffic, a held SEARCH write that meets a register-port reset,
+# and a read whose acknowledge meets a core reset
 [[extra_bench]]
 top = "jdc_access_tb"
 files = ["tests/jdc_access_tb.sv"]
 plusargs = ["+test=disable", "+test=disable +stuck", "+test=status", "+test=port_reset", "+test=core_reset +at=ack",
-            "+test=core_reset +at=sample"]
+            "+test=core_reset +at=sample", "+test=disabled_write", "+test=disabled_write +stuck"]

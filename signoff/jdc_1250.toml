@@ -37,9 +37,10 @@ top = "jdc_1250_extra_tb"
 files = ["tests/jdc_1250_extra_tb.sv"]
 plusargs = ["+test=deadline +lead=6", "+test=deadline +lead=5", "+test=booth"]
 
-# Register accesses in live traffic and across resets, as in the release
+# Register accesses in live traffic and across resets, settings written on a
+# disabled channel among short lines, as in the release
 [[extra_bench]]
 top = "jdc_access_tb"
 files = ["tests/jdc_access_tb.sv"]
 plusargs = ["+test=disable", "+test=disable +stuck", "+test=status", "+test=port_reset", "+test=core_reset +at=ack",
-            "+test=core_reset +at=sample"]
+            "+test=core_reset +at=sample", "+test=disabled_write", "+test=disabled_write +stuck"]

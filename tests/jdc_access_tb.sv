@@ -22,6 +22,7 @@ module jdc_access_tb;
   localparam logic [11:0] Deblur = 12'h010;
   localparam logic [11:0] DeblurSide = 12'h014;
   localparam logic [11:0] LineCount = 12'h020;
+  localparam logic [11:0] InterpolatorB5 = 12'h12C;
   localparam logic [31:0] SearchReset = 32'h0020_00E0;
 
   // Ports
@@ -264,6 +265,7 @@ module jdc_access_tb;
   // short line's pixels read zero from its beat 1 on.
   bit checking = 1'b0;
   bit check_data = 1'b1;
+  bit output_quiet = 1'b0;
   int disable_acknowledged = -1;
   int output_lines = 0;
   int output_beat = 0;
@@ -282,6 +284,8 @@ module jdc_access_tb;
         fail("pix_out_tvalid or ref_in_tready is unknown");
       if (disable_acknowledged >= 0 && cycle > disable_acknowledged + 2 && ref_in_tready)
         fail("ref_in_tready is high after the disable was acknowledged");
+      if (output_quiet && (pix_out_tvalid || ref_in_tready))
+        fail("pix_out_tvalid or ref_in_tready is high on the disabled channel");
       if (pix_out_tvalid) begin
         if (final_seen)
           fail("pix_out_tvalid after the last line of the burst");
@@ -529,6 +533,45 @@ module jdc_access_tb;
     check_register(Control, 32'hFFFF_FFFF, 32'd0, "CONTROL after the core reset");
   endtask
 
+  // Settings written on the channel as it comes out of reset, disabled, with
+  // a start of line on every beat. The ingress takes none of these starts, so
+  // no write may be held for them and nothing leaves pix_out.
+  task automatic run_disabled_write();
+    int stream_start;
+    if (stuck)
+      $display("run disabled_write, TUSER on every beat of the disabled channel");
+    else
+      $display("run disabled_write, one-beat lines back to back on the disabled channel");
+    checking = 1'b1;
+    output_quiet = 1'b1;
+    check_register(Control, 32'hFFFF_FFFF, 32'h0, "CONTROL after reset");
+    burst = 1'b1;
+    stream_start = cycle;
+    while (cycle < stream_start + 500)
+      @(negedge clk);
+
+    // one write of each kind of setting
+    write_register(Deblur, 32'h0000_0384);
+    $display("DEBLUR write acknowledged after %0d reg_clk cycles", ack_waited);
+    write_register(DeblurSide, 32'h0FE0_0070);
+    $display("DEBLUR_SIDE write acknowledged after %0d reg_clk cycles", ack_waited);
+    write_register(Search, 32'h0010_00F0);
+    $display("SEARCH write acknowledged after %0d reg_clk cycles", ack_waited);
+    write_register(InterpolatorB5, 32'h0F05_0A3C);
+    $display("INTERP_B[5] write acknowledged after %0d reg_clk cycles", ack_waited);
+
+    // read back in the same traffic
+    check_register(Deblur, 32'hFFFF_FFFF, 32'h0000_0384, "DEBLUR on the disabled channel");
+    check_register(DeblurSide, 32'hFFFF_FFFF, 32'h0FE0_0070, "DEBLUR_SIDE on the disabled channel");
+    check_register(Search, 32'hFFFF_FFFF, 32'h0010_00F0, "SEARCH on the disabled channel");
+    check_register(InterpolatorB5, 32'hFFFF_FFFF, 32'h0F05_0A3C, "INTERP_B[5] on the disabled channel");
+    check_register(LineCount, 32'hFFFF_FFFF, 32'd0, "LINE_COUNT on the disabled channel");
+    check_register(Status, 32'hFFFF_FFFF, 32'h0, "STATUS on the disabled channel");
+    check_register(Control, 32'hFFFF_FFFF, 32'h0, "CONTROL on the disabled channel");
+    if (output_lines != 0)
+      fail($sformatf("%0d lines left pix_out on the disabled channel", output_lines));
+  endtask
+
   // Reset, then the run
   initial begin : run_sequence
     rst_n = 1'b0;
@@ -554,6 +597,7 @@ module jdc_access_tb;
       "status": run_status();
       "port_reset": run_port_reset();
       "core_reset": run_core_reset();
+      "disabled_write": run_disabled_write();
       default: fail("unknown run");
     endcase
     check_normal_access();

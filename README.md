@@ -99,8 +99,6 @@ so figures on SRAM paths, power and IR are estimates.
 - The register handshake across a reset has no timed simulation: a read word
   mixed from two values and a held write taken from skewed fields rest on two
   RTL assertions (verification notes, Cut lines and the register handshake).
-  A stream of short lines on a disabled channel still holds writes of the
-  settings.
 - The shift-mode timing models were built and read back in F20 and F20a, but
   by no release run yet (record V2, finding 36). The func models appear to
   leave out the late OCV derate (record V2); not traced.
