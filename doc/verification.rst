@@ -378,7 +378,7 @@ RTL before this change.
 Cut lines and the register handshake
 ====================================
 
-Four faults of the RTL, in both grades, each got a test that fails on the RTL
+Three faults of the RTL, in both grades, each got a test that fails on the RTL
 from before its fix. The ``cut_tail`` run of the locked bench covers the last
 pairs of a cut line, and tests/jdc_access_tb.sv (``[[extra_bench]]`` of
 signoff/jdc.toml and signoff/jdc_1250.toml) covers register accesses in live
@@ -449,7 +449,7 @@ address 0x000 instead of the held write, and its repeated read never falls on
 the port's sampling edge exactly. With the fixes, all twelve runs of the
 locked bench and all six of the access bench pass on both grades.
 
-The fourth fault held settings writes on a disabled channel. The hold took
+The write hold also held settings writes on a disabled channel. It took
 every beat with TUSER at the pix_in register as a start of line, including the
 beats that a disabled ingress drops, so one-beat lines back to back or a TUSER
 stuck high held a write of DEBLUR for as long as they came. The hold now
@@ -461,10 +461,10 @@ the first write, in the release with::
    BENCH FAIL disabled_write: write of 010 got no reg_ack within 20 reg_clk cycles (cycle 893)
 
 and in the grade with the same line at cycle 929. The other six runs pass on
-that RTL. With DEBLUR_SIDE, SEARCH or INTERP_B[5] moved to the first write in a
-copy of the run, the release fails the same way on that register. With the fix, each of the four writes is
-acknowledged after 4 or 5 reg_clk cycles in both grades, and all eight runs of
-the access bench pass.
+that RTL. With DEBLUR_SIDE, SEARCH or INTERP_B[5] moved to the first write in
+a copy of the run, the release fails the same way on that register. With the
+fix, each of the four writes is acknowledged after 4 or 5 reg_clk cycles in
+both grades, and all eight runs of the access bench pass.
 
 Not tested: a word of reg_rdata mixed from two values, and a held write taken
 from fields whose bits change at different times, both need delays. They rest
