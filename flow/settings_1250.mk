@@ -49,6 +49,11 @@ $(GRADE_DIR)/%: export HOLD_MARGIN_PS      := 15
 $(GRADE_DIR)/%: export SLEW_MARGIN_PERCENT := 20
 $(GRADE_DIR)/%: export ECO_HOLD_MARGIN_PS  := 10
 
+# The grade's reference inputs have 350 ps of budget at SS, too little for
+# the hold cells that the mean arrival's view adds at SS (run F20b: six on
+# ref_in_tdata[51], 246 ps at SS, with +83.8 ps of hold left at FF)
+$(GRADE_DIR)/%: export HOLD_AT_REFERENCE   := 1
+
 # Spare groups after detailed placement, by ECO 1's settings (SPARE_*), and
 # decap fill after global routing (DECAP_CELLS). The ECO after detailed
 # routing adds about 1,000 hold cells of 4 to 7 sites and legalizes them with

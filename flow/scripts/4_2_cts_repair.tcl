@@ -19,6 +19,7 @@ estimate_parasitics -placement
 # The HB delay cells are freed for hold only: the platform's fractional-drive
 # ban covers them, and buffers alone would need several per SRAM input to
 # make up the macros' 50 ps hold
+read_hold_constraints
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

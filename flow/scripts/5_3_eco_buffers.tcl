@@ -64,6 +64,7 @@ puts "ECO clock slew: $clock_sizes tree buffers sized up"
 # Setup that the Vt swaps left, then hold on the result
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence $::env(ECO_SETUP_MOVES) \
   -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
+read_hold_constraints
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)

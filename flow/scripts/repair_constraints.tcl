@@ -132,3 +132,18 @@ proc read_signoff_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
 }
+
+# Hold repair against sign-off's reference register when HOLD_AT_REFERENCE is
+# set. The repair constraints give an input one -min delay, from the FF mean
+# arrival, and the SS corner of the same session then times that input
+# against a capture clock some 120 ps later: run F20b's ECO saw the grade's
+# reference inputs at -67.9 ps of hold at SS where FF had +1.9 ps, and the hold
+# cells it added cost their setup at SS. The reference pin gives each corner
+# its own arrival. The test ports stay free, as in read_repair_constraints.
+proc read_hold_constraints {} {
+  if {!$::env(HOLD_AT_REFERENCE)} return
+  read_signoff_constraints
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts "hold repair: ports timed against the reference register of the func SDC"
+}
+
