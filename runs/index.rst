@@ -651,3 +651,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (ECO route)
      - 26,358 (flow's design area)
      - F20, section F20b
+   * - G5
+     - 01019fe on F20b's grade databases; 3 threads
+     - trials, no route: the ECO's hold repair against sign-off's reference register (601 hold cells where F20b added 870), the clock tree's latest branches, and the register comparison's unpartnered bits
+     - +10.8 (guided database, estimates), +20.4 on the reference inputs
+     - 0 (estimates)
+     - +5.2 (estimates)
+     -
+     -
+     -
+     - G5: the grade's input hold, clock tree and RTL match
