@@ -490,54 +490,69 @@ proc box_center {members} {
   return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
-set candidates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || $net eq $root_net} continue
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
-  if {[string match clk_trunk* [[$driver getInst] getName]]} continue
-  set members {}
-  foreach iterm [loads_of $net] {
-    if {![is_buffer [$iterm getInst]]} { set members {}; break }
-    lassign [center [[$iterm getInst] getBBox]] x y
-    lappend members [list [[$iterm getInst] getName] $x $y]
-  }
-  if {[llength $members] < 2} continue
-  set xs [lmap member $members {lindex $member 1}]
-  set ys [lmap member $members {lindex $member 2}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= [um $::env(CTS_NET_SPAN_UM)]} continue
-  lappend candidates [list [$net getName] $members]
-}
-set cut_nets 0
-set driver_copies 0
-foreach candidate [lsort -index 0 $candidates] {
-  lassign $candidate net_name members
-  set net [$block findNet $net_name]
-  set source [[driver_of $net] getInst]
-  set input_net [[$source findITerm A] getNet]
-  set groups [split_groups $members [um $::env(CTS_GROUP_SPAN_UM)]]
-  if {[llength $groups] < 2} continue
-  place_at $source [box_center [lindex $groups 0]]
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    set name "[$source getName]_copy_[incr index]"
-    set copy [odb::dbInst_create $block [$source getMaster] $name]
-    place_at $copy [box_center $group]
-    [$copy findITerm A] connect $input_net
-    set copy_net [odb::dbNet_create $block ${name}_net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
-    foreach member $group {
-      set input [[$block findInst [lindex $member 0]] findITerm A]
-      $input disconnect
-      $input connect $copy_net
+# The copies join their driver's input net, which can then span more than
+# the limit itself (run F21: a ring pair's level-0 net grew to 176.9 um with
+# seven loads and took 74.6 ps of wire at SS on global-route parasitics,
+# 88.6 ps after detailed routing, and set the latest sink at 384.5 ps).
+# CTS_CUT_PASSES over 1 runs the cut again on the nets that it lengthened. In
+# trial T4 three passes moved the long net up to the ring pair's clock gate
+# (177.3 um, 60.8 ps), so the setting stays at 1.
+proc cut_long_nets {tag} {
+  global block root_net
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $root_net} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    if {[string match clk_trunk* [[$driver getInst] getName]]} continue
+    set members {}
+    foreach iterm [loads_of $net] {
+      if {![is_buffer [$iterm getInst]]} { set members {}; break }
+      lassign [center [[$iterm getInst] getBBox]] x y
+      lappend members [list [[$iterm getInst] getName] $x $y]
     }
-    incr driver_copies
+    if {[llength $members] < 2} continue
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [um $::env(CTS_NET_SPAN_UM)]} continue
+    lappend candidates [list [$net getName] $members]
   }
-  incr cut_nets
+  set cut_nets 0
+  set driver_copies 0
+  foreach candidate [lsort -index 0 $candidates] {
+    lassign $candidate net_name members
+    set net [$block findNet $net_name]
+    set source [[driver_of $net] getInst]
+    set input_net [[$source findITerm A] getNet]
+    set groups [split_groups $members [um $::env(CTS_GROUP_SPAN_UM)]]
+    if {[llength $groups] < 2} continue
+    place_at $source [box_center [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      set name "[$source getName]_${tag}_[incr index]"
+      set copy [odb::dbInst_create $block [$source getMaster] $name]
+      place_at $copy [box_center $group]
+      [$copy findITerm A] connect $input_net
+      set copy_net [odb::dbNet_create $block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach member $group {
+        set input [[$block findInst [lindex $member 0]] findITerm A]
+        $input disconnect
+        $input connect $copy_net
+      }
+      incr driver_copies
+    }
+    incr cut_nets
+  }
+  return [list $cut_nets $driver_copies]
 }
-puts "tree: $cut_nets inner nets over $::env(CTS_NET_SPAN_UM) um cut by $driver_copies driver copies"
+for {set pass 1} {$pass <= $::env(CTS_CUT_PASSES)} {incr pass} {
+  lassign [cut_long_nets [expr {$pass == 1 ? "copy" : "copy$pass"}]] cut_nets driver_copies
+  puts "tree: pass $pass, $cut_nets inner nets over $::env(CTS_NET_SPAN_UM) um cut by $driver_copies driver copies"
+  if {$cut_nets == 0} break
+}
 
 set heads [loads_of $root_net]
 puts "root balance: $bypassed single-load head buffers bypassed"
