@@ -17,7 +17,10 @@ proc changed_markers {markers changed} {
 
 # Routes the nets whole from their guides, with routing obstructions over the
 # given {layer x0 y0 x1 y1} boxes (microns) for this route only. Stops when a
-# routed net is left in violation or without wires.
+# routed net is left without wires. Markers that the route leaves on a
+# changed net are printed and left to the checker's round that follows,
+# which sends them to the repair route (run F21: a short between a tie net
+# and a held net stopped the first route, with no repair round run).
 proc route_changed {block nets report obstructions} {
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -45,7 +48,7 @@ proc route_changed {block nets report obstructions} {
   }
   set names [lmap net $nets {$net getName}]
   set left [changed_markers $markers $names]
-  if {[llength $left]} { error "route of the changed nets left violations on [lsort -unique [lmap marker $left {lindex $marker 0}]]" }
+  puts "Scan gates: the route left [llength $left] markers on changed nets[expr {[llength $left] ? ", on [lsort -unique [lmap marker $left {lindex $marker 0}]]" : ""}]"
   foreach net $nets {
     if {[$net getWire] eq "NULL"} { error "[$net getName] has no wires" }
   }
