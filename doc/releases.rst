@@ -18,10 +18,12 @@ can place in any slot in place of release 1.4, shift-mode timing models in
 every hand-off, and three fixes of the RTL in both grades: the last pairs of a
 line cut short, register writes held by a stream of short lines, and the
 register handshake across a reset of either domain (verification notes, Cut
-lines and the register handshake). With the fixes, release 1.2's flow, ECO 1
-and ECO 2 build new layouts from the same scripts, each signed off on its own
-(runs F20 and F20a). Release 1.4 builds from its own commit, 89ae0df. Release
-1.5 has no release run yet, and its grade is not signed off.
+lines and the register handshake). The layouts of runs F20 and F20a were
+signed off on the RTL of abcbc9c, before the write hold's fix for a disabled
+channel (77d2279). Run F21 built the current RTL and failed, since one late
+branch of its clock tree took the insertion delay past its bar (record F21).
+Release 1.4 builds from its own commit, 89ae0df. Release 1.5 has no release
+run yet, and its grade is not signed off.
 
 What stands on main:
 
@@ -42,9 +44,9 @@ What stands on main:
 - Two fixes of the routed ECO met by the grade: bracketed clock buffer names
   in the clock-pin slew step, and decap cleared beside the ECO's new cells.
 - The three RTL fixes, the ``cut_tail`` run of the locked bench and the
-  access bench tests/jdc_access_tb.sv, and new layouts of release 1.2's flow,
-  ECO 1 and ECO 2 on the fixed RTL, with ECO 2's repair route no longer
-  stopped by a marker against its own obstructions (record F20).
+  access bench tests/jdc_access_tb.sv. ECO 2's repair route is no longer
+  stopped by a marker against its own obstructions (record F20), and its
+  first route leaves its markers to the repair rounds (record F21).
 
 The trial builds and their figures are in the run record G1 onwards. Design
 review findings 38 to 47 come from the review of the grade.

@@ -661,3 +661,33 @@ macro area. The last column names the record of each run that decided something.
      -
      -
      - G5: the grade's input hold, clock tree and RTL match
+   * - F21
+     - e257f52; clean clone
+     - make signoff RECORD=1 on the disabled-channel hold fix, with the memory lock: jdc fails setup (-11.25 ps, 1 endpoint) and clock-pin slew at TT (75.6 ps), and the project's clock check fails on insertion (385.1 ps), all behind one late ring-pair branch; ECO 2's first route stopped on a short of a tie net
+     - -11.3 (flow, final), -11.25 (sign-off)
+     - -11.3
+     - +7.6 (sign-off, TT)
+     - 0
+     - 0 (sign-off)
+     - 26,442 (flow's design area)
+     - F21: the layouts of the disabled-channel hold fix
+   * - T4
+     - af9b78b on F21's placement; 4 threads
+     - the tree stage to global route with three passes of the long-net cut: latest sink 367.1 ps at global route (F21: 380.1 ps), the long net moved up to the ring pair's clock gate; at one pass the tree database is F21's byte for byte
+     - -101.7 (global route, after repair)
+     - -6,922.7
+     - -63.8 (global route)
+     -
+     -
+     -
+     - F21, section Trial T4
+   * - T5
+     - 72fb297 on F21's ECO 1 database; 8 threads
+     - ECO 2 with its first route leaving markers to the check and repair rounds: 11, 2, 2 and 3 markers on the 40 changed nets, no database
+     -
+     -
+     -
+     -
+     - 3 markers on changed nets
+     -
+     - F21, section ECO 1 and ECO 2

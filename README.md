@@ -20,18 +20,26 @@ boxes and the 16 spares that gate the scan outputs in cyan.
 
 ## Status
 
-The 1.125 GHz block is signed off configuration by configuration on the
-current RTL, which mends three faults of release 1.4's in both grades: the
-last pixels of a line cut short, register writes held by a stream of short
-lines, and the register handshake across a reset of either domain. Release
-1.2's flow, ECO 1 and ECO 2 built new layouts from their own scripts. Run F20
-(`make signoff THREADS=8 RECORD=1` on a clean clone of `abcbc9c`) gave
-`SIGNOFF PASS` on `jdc` and `jdc_eco1`. Its ECO 2 build stopped in the repair
-route, which commit `b7680f0` mends, and run F20a rebuilt ECO 2 at that
-commit on F20's ECO 1 database and gave `SIGNOFF PASS` on `jdc_eco2`. Every
-project script passed on all three databases. No single `make signoff` has
-built all three yet, and `signoff run --release` was not run on them, so
-they form no release. Record F20 gives the runs.
+The current RTL is not signed off. It mends three faults of release 1.4's in
+both grades: the last pixels of a line cut short, register writes held by a
+stream of short lines (on a disabled channel too), and the register
+handshake across a reset of either domain. Run F21 (`make signoff THREADS=8
+RECORD=1` on a clean clone of `e257f52`) built it. Release 1.2's flow and
+ECO 1 pass every sign-off check but two: setup at SS misses by 11.25 ps on
+one endpoint, and 18 clock pins reach 75.6 ps of slew at TT (bar 60). The
+project's clock check fails on insertion delay (385.1 ps at SS, bar 350).
+All three follow from one branch of the clock tree, a ring pair's level-0
+net of 176.9 um that arrives 47 ps after the rest and that the routed ECO's
+clock balance then matched. ECO 2's route leaves markers on its changed
+nets, so ECO 2 has no database on that layout. Record F21 gives the runs,
+and signoff/pending lists the misses.
+
+The layouts signed off last are those of runs F20 and F20a, on the RTL of
+`abcbc9c`, which lacks the write hold's fix for a disabled channel: `SIGNOFF
+PASS` on `jdc` and `jdc_eco1` (F20) and on `jdc_eco2` (F20a, commit
+`b7680f0`), with every project script passing. They were signed off
+configuration by configuration, not by one `make signoff`, and no release
+run was made on them.
 
 The last release is **release 1.4**, commit `89ae0df` (run F19), which builds
 from that commit and has the three faults. doc/releases.rst gives each
@@ -40,9 +48,7 @@ release's run and what it left open.
 Release 1.5 is in progress. It adds the 1.25 GHz grade (`jdc_1250`, its own
 RTL define, flow, bench and sign-off configuration, with the 1.125 GHz
 block's ports, pins, pin order and outline frozen), shift-mode timing models
-in every hand-off, and the three fixes. The grade is not signed off: in F20
-its routed ECO was stopped by the machine's memory, and run F20b repeated it
-from F20's routed grade database. The scan output gates now drive the ports
+in every hand-off, and the three fixes. The grade is not signed off. The scan output gates now drive the ports
 through buffers, but setup fails on 59 reference input paths by up to
 73.9 ps (their hold cells are over-fixed), the register comparison still
 finds 1,246 registers that differ, and the grade's clock tree misses its
@@ -51,7 +57,8 @@ insertion delay and skew bars. signoff/pending lists the grade's misses.
 ## Targets and results
 
 The 1.125 GHz column is ECO 2's database of run F20a (commit `b7680f0`, on the
-RTL of `abcbc9c`) unless another run is named. The grade's column comes from
+RTL of `abcbc9c`, before the disabled-channel fix) unless another run is
+named; record F21 gives the current RTL's figures. The grade's column comes from
 run F20b (the grade's database of F20, with its ECO and final stages run
 again) and from its bench runs on main. Its bars are the 1.125 GHz block's
 with clk at 800 ps. Timing is at SS (0.63 V, 100 C) unless a corner is named, with 5% OCV, 27 ps
@@ -62,7 +69,7 @@ so figures on SRAM paths, power and IR are estimates.
 |---|---|---|---|
 | Throughput, latency | 2,048 cycles a line; fixed, at most 40 cycles | 2,048; 36, constant | 2,048; 39, constant (locked bench on the grade's RTL) |
 | Seed loop | at most 13 cycles | 11 by schedule; the RTL assertion held in every bench run and caught the planted fault | 13 with the SRAM read counted; the grade's assertion held in every bench run |
-| Bench | sign-off bars | every run passes; lines 100%, branches 99.5%; mutants 28 of 30, control 17 of 20 by the locked bench alone | every run passes; mutants 27 of 30, control 17 of 20 by the locked bench alone (sign-off's mutant check on `9d7c5e2`, the RTL and tests of `abcbc9c`) |
+| Bench | sign-off bars | every run passes; lines 100%, branches 99.5%; mutants 28 of 30, control 18 of 20 (F21's sign-off, the current RTL) | every run passes; mutants 27 of 30, control 17 of 20 by the locked bench alone (sign-off's mutant check on `9d7c5e2`, the RTL and tests of `abcbc9c`) |
 | Size | about 50,000 cells, LAGS 5 to 9 | 71,804 cells synthesized at LAGS 5; 86,427 placed as sign-off counts them (85,347 before ECO 1) | 67,113 cells synthesized (F20) |
 | Outline, die area | 1.5:1, 54% start; at most 47,322 um2 | core 261.792 x 174.960 um, 54.66% at the start; die 47,321.3 um2 | the same outline; 54.67% at the start (F20b) |
 | Setup | 0 ps, SS, TT, FF, both modes | +9.1 ps SS, +203.4 TT, +256.2 FF; shift +5.55 ns | -73.9 ps SS in sign-off: 59 reference input paths (F20b) |
@@ -81,9 +88,13 @@ so figures on SRAM paths, power and IR are estimates.
 
 ## Open
 
-- Insertion delay at SS has 11.3 ps of margin in F20 (338.7 ps), and
-  extraction gives the trunk's 0.16 um wires a minimum-width wire's
-  resistance (run T3).
+- The current RTL's layout misses setup, clock-pin slew and insertion delay
+  (run F21, above). Each ring pair's clock tree crosses some 170 um of the
+  north edge below its clock gate, and in F21 that net took 88.6 ps of wire
+  at SS. Cutting it in passes moved the long net up to the gate (trial T4).
+  A buffer level spread over the pair, or a gate copy for each half, is not
+  built yet. Extraction also gives the trunk's 0.16 um wires a
+  minimum-width wire's resistance (run T3).
 - The post-tree repair is not exactly repeatable from one tree database
   (run T1); the tree trials of run T2 stand on the branch tree-1.2.
 - A line that follows one that lost both its end and its TLAST is lost, and
@@ -104,10 +115,10 @@ so figures on SRAM paths, power and IR are estimates.
   leave out the late OCV derate (record V2); not traced.
 - Some tiles keep fewer spare groups than the plan's targets (record X1 to
   X12).
-- The grade's routed ECO needs about 16 GB, and the machine's memory handler
-  stopped it in F20 and in the first start of F20b while sign-off runs shared
-  the machine; `make signoff` starts the grade's build beside release 1.2's
-  sign-off.
+- ECO 2 has no database on F21's layout. Its first route left a short on a
+  tie net, and after three repair routes 2 to 3 markers remain on its
+  changed nets, one of them at `scan_out_gated[11]` beside its port buffer
+  in every round (trial T5).
 
 For the 1.25 GHz grade, besides the above:
 
@@ -158,16 +169,18 @@ RTL and the synthesized netlist. `.ci/run` on a clean clone of `6062b1d`
 the base layout by release 1.2's flow into build/flow/, and `make handoff`
 writes its hand-off views (integration notes). `make eco1` and `make eco2`
 build ECO 1 (spares and decap) and ECO 2 (scan output gates) on it into
-build/eco1/flow/ and build/eco2/flow/, and `make grade` the 1.25 GHz
-grade into build/grade/flow/ with its own settings (flow/settings_1250.mk),
-each with `-gds` and `-handoff` targets. `make signoff` rebuilds everything
-from a clean checkout (the grade's build first, in the background on
-`GRADE_THREADS`, 6), signs off the four databases and runs the project
-scripts on each: skew and insertion delay at three corners, scan flush,
-four-state reset, SLVT share, floorplan rules, hand-off read-back, and the
-spare, decap and scan-output figures where they apply. It fails at the end if
-any step failed; `RECORD=1` writes runs/signoff.csv. A stage rebuilds when
-its inputs' content changes.
+build/eco1/flow/ and build/eco2/flow/, and `make grade` the 1.25 GHz grade
+into build/grade/flow/ with its own settings (flow/settings_1250.mk), each
+with `-gds` and `-handoff` targets. `make signoff` rebuilds everything from a
+clean checkout (the grade's build first, in the background on `GRADE_THREADS`,
+6), signs off the four databases and runs the project scripts on each. The
+grade's routed ECO (about 16 GB) and each sign-off run take build/memory.lock
+in turn, so that they never share the machine's 47 GB; run F21 had no memory
+stop. The project scripts measure skew and insertion delay at three corners,
+scan flush, four-state reset, SLVT share, floorplan rules, hand-off read-back,
+and the spare, decap and scan-output figures where they apply. `make signoff`
+fails at the end if any step failed; `RECORD=1` writes runs/signoff.csv. A
+stage rebuilds when its inputs' content changes.
 
 ## Folders
 
