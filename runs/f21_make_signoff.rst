@@ -4,9 +4,9 @@ F21: the layouts of the disabled-channel hold fix
 
 Commit 77d2279 makes the settings-write hold follow only the line starts
 that the ingress takes (specification, Configuration), in both grades. The
-released netlist changes with it (71,815 cells in the flow's synthesis,
-71,804 as sign-off counts them, against 71,804 and 71,804 in F20), so every
-configuration needs a new layout.
+synthesized netlist changes with it, though its cell count does not (71,815
+in the flow's report, 71,804 as sign-off counts them, in F20 and F21
+alike), so every configuration needs a new layout.
 
 Run F21 was ``make signoff THREADS=8 RECORD=1`` on a clean clone of e257f52,
 the first run with the memory lock of ``make signoff`` (the grade's routed
@@ -42,8 +42,8 @@ the ECO's extraction gives::
   clkbuf_0_u_reference_ring.g_pair[0].pair_clock   BUFx16f_SL  cell 24.8  wire 88.6  net 176.9 um, 7 loads
 
 The next branch's latest sink is at 336.0 ps. The net is the ring pair's
-level-0 clock net. The CTS stage cut its seven loads' own nets, which are
-over 100 um, and put the driver copies on it, so it grew to 176.9 um.
+level-0 clock net. The CTS stage cut the long nets below it and put the
+copies of their drivers on it, so it grew to 176.9 um with seven loads.
 Global routing already shows it (74.6 ps of wire, latest sink 380.1 ps).
 In F20 the same nets ran 170 to 210 um, and none of their branches held the
 latest sink (337.7 ps). The ECO's clock balance then slowed every other
@@ -89,8 +89,8 @@ commit on F21's ECO 1 database (8 threads, as F21)::
 
 The rounds took the changed nets from 11 markers to 2 or 3 but not to 0. The
 marker left in every round is on ``scan_out_gated[11]`` on M3 at (185.54,
-2.63) um, beside the port buffer at the south edge; an obstruction over it
-moves the route but keeps a marker there. ECO 2 has no database on F21's
+2.63) um, near the die's south edge, and the obstruction laid over it in
+each round leaves a marker at the same place. ECO 2 has no database on F21's
 layout.
 
 Trial T4: the cut in passes
@@ -119,5 +119,33 @@ the pair, or one gate copy for each half, which no trial has built yet.
 The grade
 =========
 
-The grade's build took 138 minutes (8,280 s) beside release 1.2's, with its
-ECO route under the lock. Its results follow in section F21, the grade.
+The grade's build took 138 minutes (8,280 s) on 6 threads beside release
+1.2's, with its ECO route under the lock. It came from e257f52, before
+``HOLD_AT_REFERENCE`` (record G5)::
+
+  clock balance: 1057 cells, 11413 sinks from 265.9 to 451.6 ps at SS, 153.6 to 303.0 ps at FF
+  clock balance: 1000 cells to a slower Vt, sinks from 330.8 to 451.0 ps at SS, 175.5 to 301.9 ps at FF
+  ECO decap: 4952 decap cells removed beside new cells
+  ECO hold cells: 1771 cells added, 38 resized or moved, 3477 nets routed again
+  worst slack max -20.8, tns max -321.8, worst slack min 5.2   (6_final_timing.txt)
+
+Its latest sink before the clock balance sits behind the same kind of net as
+release 1.2's::
+
+  u_peak_search.u_gate_9 ICG           cell 39.9  wire  49.7  net 129.4 um, 1 loads
+  clkbuf_0_u_peak_search.clock_9       cell 34.9  wire 102.0  net 144.7 um, 4 loads
+  sink 451.6 ps
+
+Sign-off of ``jdc_1250``: ``SIGNOFF FAIL jdc_1250: 25 passed; failed: frozen,
+clocks, electrical; open: rtl, slack``. Setup misses by 20.9 ps on 41
+reference input paths (F20b: 73.9 ps on 59). The register comparison finds
+the same 1,246 registers. frozen has no start, since ECO 2 was not built.
+The tree gives port skew up to 71.6 ps (bar 40), clock-pin slew 78.1 ps at
+TT on 15 pins, and 401.5 ps of slew at SS on the input of
+``clkbuf_0_u_peak_search.seed_clock_7`` and its copy (bar 320). The
+project's clock check gives 452.4 ps of insertion delay at SS and skew of
+122.0, 124.9 and 140.2 ps. Scan flush (longest chain 747), four-state
+reset, SLVT share (0.74%), floorplan rules and the hand-off read-back pass.
+The figures step fails on decap: 214.5 pF at TT (bar 220) after the ECO
+removed 4,952 decap cells beside its 1,771 hold cells, with 137 spare
+groups and the farthest cell 20.8 um from one.

@@ -663,7 +663,7 @@ macro area. The last column names the record of each run that decided something.
      - G5: the grade's input hold, clock tree and RTL match
    * - F21
      - e257f52; clean clone
-     - make signoff RECORD=1 on the disabled-channel hold fix, with the memory lock: jdc fails setup (-11.25 ps, 1 endpoint) and clock-pin slew at TT (75.6 ps), and the project's clock check fails on insertion (385.1 ps), all behind one late ring-pair branch; ECO 2's first route stopped on a short of a tie net
+     - make signoff RECORD=1 on the disabled-channel hold fix, with the memory lock: jdc fails setup (-11.25 ps, 1 endpoint) and clock-pin slew at TT (75.6 ps), and the project's clock check fails on insertion (385.1 ps), all behind one late ring-pair branch; ECO 2's first route stopped on a short of a tie net; the grade fails setup on 41 reference input paths (-20.9 ps), its tree (452.4 ps of insertion delay) and decap (214.5 pF)
      - -11.3 (flow, final), -11.25 (sign-off)
      - -11.3
      - +7.6 (sign-off, TT)

@@ -13,7 +13,7 @@ times it flat with its macros by their Liberty views.
 
 ![Routed jdc block](runs/images/f20a_eco2.png)
 
-The final database of ECO 2 on the current RTL (run F20a), 264 x 179 um:
+The final database of ECO 2 on the RTL of `abcbc9c` (run F20a), 264 x 179 um:
 ring SRAMs in facing pairs along the north edge, shift maps on the south edge
 west of centre, the line delay in the southeast, spare groups in magenta
 boxes and the 16 spares that gate the scan outputs in cyan.
@@ -29,7 +29,7 @@ ECO 1 pass every sign-off check but two: setup at SS misses by 11.25 ps on
 one endpoint, and 18 clock pins reach 75.6 ps of slew at TT (bar 60). The
 project's clock check fails on insertion delay (385.1 ps at SS, bar 350).
 All three follow from one branch of the clock tree, a ring pair's level-0
-net of 176.9 um that arrives 47 ps after the rest and that the routed ECO's
+net of 176.9 um that arrives 48 ps after the next branch and that the ECO's
 clock balance then matched. ECO 2's route leaves markers on its changed
 nets, so ECO 2 has no database on that layout. Record F21 gives the runs,
 and signoff/pending lists the misses.
@@ -48,19 +48,19 @@ release's run and what it left open.
 Release 1.5 is in progress. It adds the 1.25 GHz grade (`jdc_1250`, its own
 RTL define, flow, bench and sign-off configuration, with the 1.125 GHz
 block's ports, pins, pin order and outline frozen), shift-mode timing models
-in every hand-off, and the three fixes. The grade is not signed off. The scan output gates now drive the ports
-through buffers, but setup fails on 59 reference input paths by up to
-73.9 ps (their hold cells are over-fixed), the register comparison still
-finds 1,246 registers that differ, and the grade's clock tree misses its
-insertion delay and skew bars. signoff/pending lists the grade's misses.
+in every hand-off, and the three fixes. The grade is not signed off. In
+F21 setup fails on 41 reference input paths by up to 20.9 ps, the register
+comparison still finds 1,246 registers that differ, and the grade's clock
+tree misses its insertion delay, skew, slew and port skew bars.
+signoff/pending lists the grade's misses.
 
 ## Targets and results
 
 The 1.125 GHz column is ECO 2's database of run F20a (commit `b7680f0`, on the
 RTL of `abcbc9c`, before the disabled-channel fix) unless another run is
-named; record F21 gives the current RTL's figures. The grade's column comes from
-run F20b (the grade's database of F20, with its ECO and final stages run
-again) and from its bench runs on main. Its bars are the 1.125 GHz block's
+named; record F21 gives the current RTL's figures. The grade's column comes
+from run F21 on the current RTL, built before the grade's hold repair moved to
+sign-off's reference register (record G5). Its bars are the 1.125 GHz block's
 with clk at 800 ps. Timing is at SS (0.63 V, 100 C) unless a corner is named, with 5% OCV, 27 ps
 setup uncertainty and extracted parasitics. The SRAM views are typical only,
 so figures on SRAM paths, power and IR are estimates.
@@ -69,22 +69,22 @@ so figures on SRAM paths, power and IR are estimates.
 |---|---|---|---|
 | Throughput, latency | 2,048 cycles a line; fixed, at most 40 cycles | 2,048; 36, constant | 2,048; 39, constant (locked bench on the grade's RTL) |
 | Seed loop | at most 13 cycles | 11 by schedule; the RTL assertion held in every bench run and caught the planted fault | 13 with the SRAM read counted; the grade's assertion held in every bench run |
-| Bench | sign-off bars | every run passes; lines 100%, branches 99.5%; mutants 28 of 30, control 18 of 20 (F21's sign-off, the current RTL) | every run passes; mutants 27 of 30, control 17 of 20 by the locked bench alone (sign-off's mutant check on `9d7c5e2`, the RTL and tests of `abcbc9c`) |
-| Size | about 50,000 cells, LAGS 5 to 9 | 71,804 cells synthesized at LAGS 5; 86,427 placed as sign-off counts them (85,347 before ECO 1) | 67,113 cells synthesized (F20) |
-| Outline, die area | 1.5:1, 54% start; at most 47,322 um2 | core 261.792 x 174.960 um, 54.66% at the start; die 47,321.3 um2 | the same outline; 54.67% at the start (F20b) |
-| Setup | 0 ps, SS, TT, FF, both modes | +9.1 ps SS, +203.4 TT, +256.2 FF; shift +5.55 ns | -73.9 ps SS in sign-off: 59 reference input paths (F20b) |
-| Hold | 0 ps, SS, TT, FF, both modes | +23.0 ps SS, +14.4 TT, +6.4 FF | +6.1 ps FF in the flow's final report (F20b) |
-| Slew | 320 ps at every pin | worst 290.2 ps | worst 281.5 ps (F20b) |
-| Clock-pin slew, port register skew | 60 ps at TT; 5% of the period | 44.5 ps; 22.9 ps | 49.0 ps at TT (F20b); port skew not measured |
-| Skew, insertion delay | 80 ps over every sink; 350 ps from the clk pin | 45.5, 44.2, 47.0 ps; 338.7, 273.6, 240.7 ps (SS, TT, FF) | 51.3, 66.3, 86.3 ps; 380.0, 314.1, 284.3 ps: fails (F20b) |
-| SLVT share | at most 28% of cells | 4.98% | 1.51% (F20b) |
-| Routing, DRC, LVS | no marker, no open; no error class beyond a stock block's | 0, 0 (86,967 signal nets); pass | routing passes in sign-off (F20b); DRC and LVS not run on it |
-| Power | at the workload | 71.6 mW (40.3 SRAM, 6.9 clock) | not measured; about 80 mW expected |
-| Static IR drop | 3% at 1.25 times peak | 0.78% VDD, 0.70% VSS at the workload; 1.03% VDD, 1.12% VSS at 1.25 times peak on the same grid (run F16, an earlier database) | 0.95% VDD, 0.79% VSS at the workload (F20b) |
-| Scan | every chain flushed; scan_out 0 in func mode | 16 chains (longest 669 flops), capture and func steps pass; four-state reset bench with all 16 scan_out bits passes | 16 chains (longest 747 flops) flushed; four-state reset bench passes on the RTL and both netlists (F20b) |
-| Spares, decap | at least 80 groups, every cell within 50 um; at least 220 pF at TT | 90 groups of 11 cells (one a scan flop), farthest cell 42.3 um; 224.5 pF (estimate) | 135 groups, farthest cell 21.1 um; 220.5 pF after the ECO removed 2,378 decaps (F20b) |
+| Bench | sign-off bars | every run passes; lines 100%, branches 99.5%; mutants 28 of 30, control 18 of 20 (F21's sign-off, the current RTL) | every run passes; lines 99.7%, branches 98.8%; mutants 28 of 30, control 17 of 20 with the extra benches (F21) |
+| Size | about 50,000 cells, LAGS 5 to 9 | 71,804 cells synthesized at LAGS 5; 86,427 placed as sign-off counts them (85,347 before ECO 1) | 67,132 cells synthesized; 80,466 placed (F21) |
+| Outline, die area | 1.5:1, 54% start; at most 47,322 um2 | core 261.792 x 174.960 um, 54.66% at the start; die 47,321.3 um2 | the same outline; the floorplan check passes (F21) |
+| Setup | 0 ps, SS, TT, FF, both modes | +9.1 ps SS, +203.4 TT, +256.2 FF; shift +5.55 ns | -20.9 ps SS in sign-off: 41 reference input paths; +93.9 TT, +154.1 FF; shift +5.57 ns (F21) |
+| Hold | 0 ps, SS, TT, FF, both modes | +23.0 ps SS, +14.4 TT, +6.4 FF | +5.8 ps SS, +7.7 TT, +4.4 FF (F21) |
+| Slew | 320 ps at every pin | worst 290.2 ps | fails: 401.5 ps at SS on a clock buffer's input (F21) |
+| Clock-pin slew, port register skew | 60 ps at TT; 5% of the period | 44.5 ps; 22.9 ps | fails: 78.1 ps at TT on 15 pins; 71.6 ps at FF (F21) |
+| Skew, insertion delay | 80 ps over every sink; 350 ps from the clk pin | 45.5, 44.2, 47.0 ps; 338.7, 273.6, 240.7 ps (SS, TT, FF) | fails: 122.0, 124.9, 140.2 ps; 452.4 ps at SS (F21) |
+| SLVT share | at most 28% of cells | 4.98% | 0.74% (F21) |
+| Routing, DRC, LVS | no marker, no open; no error class beyond a stock block's | 0, 0 (86,967 signal nets); pass | 0, 0; pass (F21) |
+| Power | at the workload | 71.6 mW (40.3 SRAM, 6.9 clock) | 77.7 mW (44.8 SRAM, 7.0 clock) (F21) |
+| Static IR drop | 3% at 1.25 times peak | 0.78% VDD, 0.70% VSS at the workload; 1.03% VDD, 1.12% VSS at 1.25 times peak on the same grid (run F16, an earlier database) | 0.89% VDD, 0.77% VSS at the workload (F21) |
+| Scan | every chain flushed; scan_out 0 in func mode | 16 chains (longest 669 flops), capture and func steps pass; four-state reset bench with all 16 scan_out bits passes | 16 chains (longest 747 flops) flushed; four-state reset bench passes on the RTL and both netlists (F21) |
+| Spares, decap | at least 80 groups, every cell within 50 um; at least 220 pF at TT | 90 groups of 11 cells (one a scan flop), farthest cell 42.3 um; 224.5 pF (estimate) | 137 groups, farthest cell 20.8 um; fails: 214.5 pF after the ECO removed 4,952 decaps (F21) |
 | ECO 1 frozen | nothing of release 1.2's flow moved or removed, only tie nets rerouted | 990 spares added, 0 moved, removed or resized; 90 tie nets rerouted | no ECO: spares and decap are stages of the flow |
-| ECO 2 frozen | metal only | 0 changes to base layers, placement, clock tree, ports and pins; 0 cells added, moved, removed or resized; 40 nets rerouted | no ECO: the gates are a stage of the flow; sign-off's frozen check finds ports, pins, pin order and outline equal to F20a's (F20b) |
+| ECO 2 frozen | metal only | 0 changes to base layers, placement, clock tree, ports and pins; 0 cells added, moved, removed or resized; 40 nets rerouted | no ECO: the gates are a stage of the flow; the frozen check had no ECO 2 database to compare with in F21 (F20b found them equal to F20a's) |
 
 ## Open
 
@@ -117,30 +117,37 @@ so figures on SRAM paths, power and IR are estimates.
   X12).
 - ECO 2 has no database on F21's layout. Its first route left a short on a
   tie net, and after three repair routes 2 to 3 markers remain on its
-  changed nets, one of them at `scan_out_gated[11]` beside its port buffer
-  in every round (trial T5).
+  changed nets, one of them at the same place on `scan_out_gated[11]` in
+  every round (trial T5).
 
 For the 1.25 GHz grade, besides the above:
 
-- It is not signed off. In F20b, setup fails on 59 reference input paths
-  (-73.9 ps): the hold cells on them keep +83.8 ps of hold at FF, over-fixed
-  by the ECO's input margins and the earlier repairs, and no longer fit the
-  350 ps that the input budget leaves at 800 ps. The register comparison
-  finds 1,246 differing registers in the carry-save stages of the
-  interpolator and deblur, where 21 RTL registers have no partner (not yet
-  traced). Record F20, section F20b.
-- Its clock tree in F20b has 380.0 ps of insertion delay at SS and 86.3 ps of
-  skew at FF (bars 350 and 80), where trial G4c had 348.0 ps and 44.2 ps;
-  not yet looked into.
+- It is not signed off. In F21, setup fails on 41 reference input paths
+  (-20.9 ps). The repair sessions timed the inputs' hold at SS against the
+  FF mean arrival and added hold cells for misses that no sign-off corner
+  has (record G5). The grade's hold repair now times the ports against
+  sign-off's reference register (`HOLD_AT_REFERENCE`); on F20b's database
+  its ECO added 601 hold cells instead of 870, but no grade has been routed
+  with it yet.
+- The register comparison finds 1,246 differing registers in the carry-save
+  stages of the interpolator and deblur. The 21 RTL registers without a
+  partner are bits that synthesis removed, such as the constant
+  `window_base[4:0]`, and the differing registers read them (record G5, by
+  inference).
+- Its clock tree in F21 has 452.4 ps of insertion delay at SS and 140.2 ps
+  of skew at FF (bars 350 and 80), set by a peak-search gate's subtree whose
+  first two nets run 129 and 145 um (record F21). The tree's port skew,
+  clock-pin slew and a clock buffer's 401.5 ps input slew fail with it, and
+  the ECO's hold cells took its decap to 214.5 pF (bar 220).
 - Global placement still spreads cells in its last iterations (HPWL +15.8% in
   G4b's last 10), though less than at a density of 0.62 (run G4).
 - The seed loop is at 13 of 13 cycles, with no cycle to spare.
-- Its IR drop (0.95% VDD at the workload in F20b, 1.31% at 1.25 times peak
+- Its IR drop (0.89% VDD at the workload in F21, 1.31% at 1.25 times peak
   in G4c) is above the share that the integration notes give release 1.2
   (design review, finding 45).
 - The extra benches' runs count for the mutant check but not at a release,
-  where three mutants and three control mutants survive the locked bench
-  (27 of 30 and 17 of 20).
+  where three mutants and three control mutants survived the locked bench
+  alone (27 of 30 and 17 of 20, on the RTL of `abcbc9c`).
 
 ## Tools
 
@@ -158,10 +165,11 @@ machine's `signoff` command, which it does not contain; only that command's
 constraints, sign-off's lock, design, bench, coverage and mutant checks on
 `jdc` and on the 1.25 GHz grade `jdc_1250`, and its lock and design checks on
 `jdc_eco1` and `jdc_eco2`, the flows of release 1.2 and of the grade through
-global placement, side by side on half the threads each, with their own
-checks and `signoff run --early`, and the four-state reset simulation on the
-RTL and the synthesized netlist. `.ci/run` on a clean clone of `6062b1d`
-(8 threads) took 11.7 minutes; the commits after it change only the README.
+global placement, side by side on half the threads each, with their own checks
+and `signoff run --early`, and the four-state reset simulation on the RTL and
+the synthesized netlist. `.ci/run` on a clean clone of `d4edaa5` (8 threads)
+passed in about 13 minutes; the commits after it change only documents, run
+records and signoff/pending.
 
 ## Build and sign-off
 
