@@ -1734,9 +1734,10 @@ the same edges as released for every input.
 The grade is the released RTL with the define ``JDC_1250``, which
 ``design_1250.json`` sets and the grade's flow passes to synthesis. Without
 the define the RTL is the released RTL with release 1.5's fixes, and releases
-1.2 to 1.4 rebuild from their own commits. Sign-off holds the grade to its own limits (the released
-ones with clk at 800 ps and the SRAM powers scaled by 1.25/1.125 to 4.45,
-3.34 and 2.23 mW) and to release 1.4's ports, pins, pin order and outline.
+1.2 to 1.4 rebuild from their own commits. Sign-off holds the grade to its own
+limits (the released ones with clk at 800 ps and the SRAM powers scaled by
+1.25/1.125 to 4.45, 3.34 and 2.23 mW) and to release 1.4's ports, pins, pin
+order and outline.
 
 Where the release misses at 800 ps
 ----------------------------------
