@@ -22,7 +22,7 @@ lines and the register handshake). The layouts of runs F20 and F20a were
 signed off on the RTL of abcbc9c, before the write hold's fix for a disabled
 channel (77d2279). Run F21 built the current RTL and failed: one late branch
 of its clock tree took the insertion delay past its bar, and setup and the
-clock-pin slew failed with it (record F21).
+clock-pin slew failed on the same tree (record F21).
 Release 1.4 builds from its own commit, 89ae0df. Release 1.5 has no release
 run yet, and its grade is not signed off.
 

@@ -28,9 +28,10 @@ RECORD=1` on a clean clone of `e257f52`) built it. Release 1.2's flow and
 ECO 1 pass every sign-off check but two: setup at SS misses by 11.25 ps on
 one endpoint, and 18 clock pins reach 75.6 ps of slew at TT (bar 60). The
 project's clock check fails on insertion delay (385.1 ps at SS, bar 350).
-All three follow from one branch of the clock tree, a ring pair's level-0
-net of 176.9 um that arrives 48 ps after the next branch and that the ECO's
-clock balance then matched. ECO 2's route leaves markers on its changed
+The insertion delay comes from one branch of the clock tree, a ring pair's
+level-0 net of 176.9 um that arrives 48 ps after the next branch, and the
+ECO's clock balance then slowed 561 cells toward it; the setup miss and the
+slow clock pins came with that tree but were not traced to it path by path. ECO 2's route leaves markers on its changed
 nets, so ECO 2 has no database on that layout. Record F21 gives the runs,
 and signoff/pending lists the misses.
 
