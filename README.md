@@ -22,18 +22,18 @@ boxes and the 16 spares that gate the scan outputs in cyan.
 
 The current RTL is not signed off. It mends three faults of release 1.4's in
 both grades: the last pixels of a line cut short, register writes held by a
-stream of short lines (on a disabled channel too), and the register
-handshake across a reset of either domain. Run F21 (`make signoff THREADS=8
-RECORD=1` on a clean clone of `e257f52`) built it. Release 1.2's flow and
-ECO 1 pass every sign-off check but two: setup at SS misses by 11.25 ps on
-one endpoint, and 18 clock pins reach 75.6 ps of slew at TT (bar 60). The
-project's clock check fails on insertion delay (385.1 ps at SS, bar 350).
-The insertion delay comes from one branch of the clock tree, a ring pair's
-level-0 net of 176.9 um that arrives 48 ps after the next branch, and the
-ECO's clock balance then slowed 561 cells toward it; the setup miss and the
-slow clock pins came with that tree but were not traced to it path by path. ECO 2's route leaves markers on its changed
-nets, so ECO 2 has no database on that layout. Record F21 gives the runs,
-and signoff/pending lists the misses.
+stream of short lines (on a disabled channel too), and the register handshake
+across a reset of either domain. Run F21 (`make signoff THREADS=8 RECORD=1` on
+a clean clone of `e257f52`) built it. Release 1.2's flow and ECO 1 pass every
+sign-off check but two: setup at SS misses by 11.25 ps on one endpoint, and 18
+clock pins reach 75.6 ps of slew at TT (bar 60). The project's clock check
+fails on insertion delay (385.1 ps at SS, bar 350). The insertion delay comes
+from one branch of the clock tree, a ring pair's level-0 net of 176.9 um that
+arrives 48 ps after the next branch, and the ECO's clock balance then slowed
+561 cells toward it; the setup miss and the slow clock pins came with that
+tree but were not traced to it path by path. ECO 2's route leaves markers on
+its changed nets, so ECO 2 has no database on that layout. Record F21 gives
+the runs, and signoff/pending lists the misses.
 
 The layouts signed off last are those of runs F20 and F20a, on the RTL of
 `abcbc9c`, which lacks the write hold's fix for a disabled channel: `SIGNOFF
