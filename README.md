@@ -11,12 +11,13 @@ hardened once and placed sixteen times. A second grade, `jdc_1250`, runs at
 (specification, The 1.25 GHz grade). `jdc` is the only level, so sign-off
 times it flat with its macros by their Liberty views.
 
-![Routed jdc block](runs/images/f20a_eco2.png)
+![Routed jdc block](runs/images/f21_eco1.png)
 
-The final database of ECO 2 on the RTL of `abcbc9c` (run F20a), 264 x 179 um:
-ring SRAMs in facing pairs along the north edge, shift maps on the south edge
-west of centre, the line delay in the southeast, spare groups in magenta
-boxes and the 16 spares that gate the scan outputs in cyan.
+The final database of ECO 1 on the current RTL (run F21), 264 x 179 um, the
+latest routed layout: ring SRAMs in facing pairs along the north edge, shift
+maps on the south edge west of centre, the line delay in the southeast and
+spare groups in magenta boxes. It is not signed off (Status), and ECO 2 has
+no database on it. F20a's signed-off ECO 2 is runs/images/f20a_eco2.png.
 
 ## Status
 
