@@ -26,10 +26,11 @@ export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
 export CTS_DELAY_PS    := 15
 export CTS_BALANCE_BAND_PS := 30
 # Inner clock nets over CTS_NET_SPAN_UM of half perimeter are cut by copies
-# of their driver into groups of at most CTS_GROUP_SPAN_UM
+# of their driver into groups of at most CTS_GROUP_SPAN_UM, in up to
+# CTS_CUT_PASSES passes up the tree (trial K3 needed five)
 export CTS_NET_SPAN_UM := 100
 export CTS_GROUP_SPAN_UM := 80
-export CTS_CUT_PASSES := 1
+export CTS_CUT_PASSES := 6
 export CTS_LATE_LEAF_PS := 35
 export HOLD_MARGIN_PS  := 15
 # Hold repair times the ports by the repair constraints' mean arrival, or

@@ -61,6 +61,7 @@ proc is_leaf {net} {
 }
 
 proc is_buffer {inst} { return [string match BUF* [[$inst getMaster] getName]] }
+proc is_gate {inst} { return [string match ICG* [[$inst getMaster] getName]] }
 
 proc arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -494,16 +495,27 @@ proc box_center {members} {
 # the limit itself (run F21: a ring pair's level-0 net grew to 176.9 um with
 # seven loads and took 74.6 ps of wire at SS on global-route parasitics,
 # 88.6 ps after detailed routing, and set the latest sink at 384.5 ps).
-# CTS_CUT_PASSES over 1 runs the cut again on the nets that it lengthened. In
-# trial T4 three passes moved the long net up to the ring pair's clock gate
-# (177.3 um, 60.8 ps), so the setting stays at 1.
+# CTS_CUT_PASSES runs the cut again on the nets that it lengthened, up the
+# tree. In trial T4 three passes of buffer copies moved the long net up to
+# the ring pair's clock gate (177.3 um, 60.8 ps), which a buffer copy cannot
+# serve. A clock gate's output net is therefore cut too, by copies of the gate
+# on its enable and scan enable. Copies of a gate, or of a buffer on the root
+# net, stay beside their source at the root, so that each copy's output runs
+# to one group alone and the root net gains only a clock pin for each copy;
+# with the copies at their groups' centres the root net itself would reach
+# across the die. In trial K2, where buffers on the root net still moved,
+# the register tree's head net grew to 241.6 um with seven loads and 88.3 ps
+# of wire at global route. In trial K3 (as here; five passes cut, the sixth
+# found nothing) the latest sink at global route was 334.6 ps at SS, where
+# F21's was 380.1 ps.
 proc cut_long_nets {tag} {
   global block root_net
   set candidates {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || $net eq $root_net} continue
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    if {$driver eq "NULL"} continue
+    if {![is_buffer [$driver getInst]] && ![is_gate [$driver getInst]]} continue
     if {[string match clk_trunk* [[$driver getInst] getName]]} continue
     set members {}
     foreach iterm [loads_of $net] {
@@ -524,19 +536,30 @@ proc cut_long_nets {tag} {
     lassign $candidate net_name members
     set net [$block findNet $net_name]
     set source [[driver_of $net] getInst]
-    set input_net [[$source findITerm A] getNet]
+    set gate [is_gate $source]
+    set input_pin [expr {$gate ? "CLK" : "A"}]
+    set output_pin [expr {$gate ? "GCLK" : "Y"}]
+    set input_net [[$source findITerm $input_pin] getNet]
+    set at_root [expr {$gate || $input_net eq $root_net}]
     set groups [split_groups $members [um $::env(CTS_GROUP_SPAN_UM)]]
     if {[llength $groups] < 2} continue
-    place_at $source [box_center [lindex $groups 0]]
+    if {!$at_root} { place_at $source [box_center [lindex $groups 0]] }
     set index 0
     foreach group [lrange $groups 1 end] {
       set name "[$source getName]_${tag}_[incr index]"
       set copy [odb::dbInst_create $block [$source getMaster] $name]
-      place_at $copy [box_center $group]
-      [$copy findITerm A] connect $input_net
+      if {$at_root} {
+        place_at $copy [center [$source getBBox]]
+      } else {
+        place_at $copy [box_center $group]
+      }
+      if {$gate} {
+        foreach pin {ENA SE} { [$copy findITerm $pin] connect [[$source findITerm $pin] getNet] }
+      }
+      [$copy findITerm $input_pin] connect $input_net
       set copy_net [odb::dbNet_create $block ${name}_net]
       $copy_net setSigType CLOCK
-      [$copy findITerm Y] connect $copy_net
+      [$copy findITerm $output_pin] connect $copy_net
       foreach member $group {
         set input [[$block findInst [lindex $member 0]] findITerm A]
         $input disconnect
