@@ -691,3 +691,33 @@ macro area. The last column names the record of each run that decided something.
      - 3 markers on changed nets
      -
      - F21, section ECO 1 and ECO 2
+   * - K1
+     - 05f7d09 and a trial change, on F21's placement; 8 threads
+     - the tree stage with the trunk's wide rule on 31 clock nets over 100 um: global routing kept its overflow through 50 extra iterations and dropped the trunk's own rule; stopped
+     -
+     -
+     -
+     - not removed
+     -
+     -
+     - K1 to K3: long clock nets below the clock gates and heads
+   * - K2
+     - 05f7d09 and a trial change, on F21's placement; 8 threads
+     - the tree stage with clock gates cut too, four passes: latest sink 389.0 ps at global route, behind the register tree's head net (241.6 um, seven loads)
+     - -5.4 (tree stage)
+     -
+     - +11.6 (tree stage)
+     -
+     -
+     -
+     - K1 to K3: long clock nets below the clock gates and heads
+   * - K3
+     - 913d821's tree stage, on F21's placement; 8 threads
+     - the tree stage with copies of root-net cells kept at the root, six passes: latest sink 334.6 ps at global route (F21 380.1)
+     - +7.1 (tree stage)
+     -
+     - +12.8 (tree stage)
+     -
+     -
+     -
+     - K1 to K3: long clock nets below the clock gates and heads
