@@ -87,11 +87,15 @@ commit on F21's ECO 1 database (8 threads, as F21)::
   Scan gates: 327 markers of the router's checker, 3 on the 40 changed nets
   markers on changed nets after 3 repair routes
 
-The rounds took the changed nets from 11 markers to 2 or 3 but not to 0. The
-marker left in every round is on ``scan_out_gated[11]`` on M3 at (185.54,
-2.63) um, near the die's south edge, and the obstruction laid over it in
-each round leaves a marker at the same place. ECO 2 has no database on F21's
-layout.
+The rounds took the changed nets from 11 markers to 2 or 3 but not to 0.
+The first check's markers included five on ``scan_out_gated[11]`` on M3 at
+(185.54, 2.63) um, which did not come back. From the second check on, every
+marker on a changed net lies within 0.3 um of (202.2, 10.4) um on M2 or M3,
+on ``spare_128_tie`` or on the gating net ``net21542`` (``test_mode``), where
+both reach the three spares of group 128 that chains 9, 11 and 12 use. The
+last check names held nets beside them there: a short with ``_067481_`` on
+M2 and corner spacing with ``interp_table[518]`` on M3. ECO 2 has no
+database on F21's layout.
 
 Trial T4: the cut in passes
 ===========================

@@ -119,8 +119,8 @@ so figures on SRAM paths, power and IR are estimates.
   X12).
 - ECO 2 has no database on F21's layout. Its first route left a short on a
   tie net, and after three repair routes 2 to 3 markers remain on its
-  changed nets, one of them at the same place on `scan_out_gated[11]` in
-  every round (trial T5).
+  changed nets, all near one point where the tie net and the `test_mode`
+  net of spare group 128 meet held nets (trial T5).
 
 For the 1.25 GHz grade, besides the above:
 
