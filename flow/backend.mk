@@ -87,10 +87,13 @@ export ECO_PORT_HOLD_PS := 30
 # at TT, which reads about 5% under SS on this tree.
 export CLOCK_BALANCE_SPREAD_PS := 45
 export CLOCK_BALANCE_SLEW_PS := 55
+# Before that, a chained branch whose latest sink at SS passes
+# CLOCK_TRIM_TARGET_PS on the routed tree loses delay buffers from its chain
+export CLOCK_TRIM_TARGET_PS := 335
 # Decap within this distance of a cell that the ECO adds is removed before
 # the cell is legalized (only the grade has decap before routing)
 export ECO_DECAP_CLEAR_UM := 1.0
-ECO_SETTINGS := ECO_DECAP_CLEAR_UM RCX_RULES CLOCK_BALANCE_SPREAD_PS CLOCK_BALANCE_SLEW_PS SETUP_MARGIN_PS ECO_SLEW_PS CLOCK_SLEW_TT_PS TT_LIBS ECO_HOLD_PS ECO_HOLD_SETUP_PS ECO_HOLD_MARGIN_PS ECO_HOLD_BUFFER_PERCENT ECO_SETUP_MOVES ECO_PORT_HOLD_PS HOLD_AT_REFERENCE HOLD_CELLS REPAIR_PASSES SIGNAL_LAYERS TRUNK_LAYERS ROUTE_ADJUSTMENTS ROUTE_ITERATIONS DONT_USE
+ECO_SETTINGS := ECO_DECAP_CLEAR_UM RCX_RULES CLOCK_TRIM_TARGET_PS CLOCK_BALANCE_SPREAD_PS CLOCK_BALANCE_SLEW_PS SETUP_MARGIN_PS ECO_SLEW_PS CLOCK_SLEW_TT_PS TT_LIBS ECO_HOLD_PS ECO_HOLD_SETUP_PS ECO_HOLD_MARGIN_PS ECO_HOLD_BUFFER_PERCENT ECO_SETUP_MOVES ECO_PORT_HOLD_PS HOLD_AT_REFERENCE HOLD_CELLS REPAIR_PASSES SIGNAL_LAYERS TRUNK_LAYERS ROUTE_ADJUSTMENTS ROUTE_ITERATIONS DONT_USE
 ROUTE_SETTINGS := SLEW_MARGIN_PERCENT ROUTE_TIMING_REPAIR SIGNAL_LAYERS TRUNK_LAYERS ROUTE_ADJUSTMENTS ROUTE_ITERATIONS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS SETUP_MOVES REPAIR_TNS_PERCENT REPAIR_PASSES DONT_USE
 
 # Final views
@@ -141,7 +144,7 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_2_detail_route.hash
 # Timing ECO on the routed database: Vt swaps that keep the routing, then
 # hold delay cells with the nets that they touch routed again
 $(FLOW_DIR)/5_3_eco.hash: FORCE $(FLOW_DIR)/5_2_detail_route.odb
-	$(call stage_hash,$(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILES) $(LOAD) $(REPAIR_SDC) flow/scripts/5_3_eco.tcl flow/scripts/clock_balance.tcl flow/scripts/net_procs.tcl flow/scripts/5_3_eco_apply.tcl flow/scripts/5_3_eco_hold.tcl flow/scripts/5_3_eco_slew.tcl flow/scripts/5_3_eco_clock_slew.tcl flow/scripts/slew_swap.tcl flow/scripts/5_3_eco_buffers.tcl flow/scripts/5_3_eco_route.tcl flow/scripts/5_3_eco_report.tcl,$(ECO_SETTINGS))
+	$(call stage_hash,$(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILES) $(LOAD) $(REPAIR_SDC) flow/scripts/5_3_eco.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_trim.tcl flow/scripts/net_procs.tcl flow/scripts/5_3_eco_apply.tcl flow/scripts/5_3_eco_hold.tcl flow/scripts/5_3_eco_slew.tcl flow/scripts/5_3_eco_clock_slew.tcl flow/scripts/slew_swap.tcl flow/scripts/5_3_eco_buffers.tcl flow/scripts/5_3_eco_route.tcl flow/scripts/5_3_eco_report.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	$(call run_openroad,flow/scripts/5_3_eco.tcl,5_3_eco)

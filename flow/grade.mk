@@ -129,7 +129,7 @@ $(GRADE_DIR)/5_2_detail_route.odb: $(GRADE_DIR)/5_2_detail_route.hash
 	$(call run_openroad,flow/scripts/5_2_detail_route.tcl,5_2_detail_route)
 
 $(GRADE_DIR)/5_3_eco.hash: FORCE $(GRADE_DIR)/5_2_detail_route.odb
-	$(call stage_hash,$(GRADE_DIR)/5_2_detail_route.odb $(GRADE_SDC_FILES) $(LOAD) $(REPAIR_SDC) flow/scripts/5_3_eco.tcl flow/scripts/clock_balance.tcl flow/scripts/net_procs.tcl flow/scripts/5_3_eco_apply.tcl flow/scripts/5_3_eco_hold.tcl flow/scripts/5_3_eco_slew.tcl flow/scripts/5_3_eco_clock_slew.tcl flow/scripts/slew_swap.tcl flow/scripts/5_3_eco_buffers.tcl flow/scripts/5_3_eco_route.tcl flow/scripts/5_3_eco_report.tcl,$(ECO_SETTINGS))
+	$(call stage_hash,$(GRADE_DIR)/5_2_detail_route.odb $(GRADE_SDC_FILES) $(LOAD) $(REPAIR_SDC) flow/scripts/5_3_eco.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_trim.tcl flow/scripts/net_procs.tcl flow/scripts/5_3_eco_apply.tcl flow/scripts/5_3_eco_hold.tcl flow/scripts/5_3_eco_slew.tcl flow/scripts/5_3_eco_clock_slew.tcl flow/scripts/slew_swap.tcl flow/scripts/5_3_eco_buffers.tcl flow/scripts/5_3_eco_route.tcl flow/scripts/5_3_eco_report.tcl,$(ECO_SETTINGS))
 
 $(GRADE_DIR)/5_3_eco.odb: $(GRADE_DIR)/5_3_eco.hash
 	$(call run_openroad,flow/scripts/5_3_eco.tcl,5_3_eco)

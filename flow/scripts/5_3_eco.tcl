@@ -4,6 +4,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/repair_constraints.tcl
 source flow/scripts/clock_balance.tcl
+source flow/scripts/clock_trim.tcl
 source flow/scripts/slew_swap.tcl
 read_db $flow_dir/5_2_detail_route.odb
 set_parasitics
@@ -43,8 +44,15 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# Clock branches that routing left early move to slower Vt first, so that the
-# setup and hold work below sees the clock as it will be
+# Chained branches that routing left late lose delay buffers (the plan only;
+# 5_3_eco_buffers.tcl takes them out). Then branches that routing left early
+# move to slower Vt, counting the trimmed branches as the plan makes them, so
+# that the setup and hold work below sees the clock nearly as it will be.
+set ::balance_offsets [clock_trim_plan [$block findNet clk_trunk_net_2] $::env(CLOCK_TRIM_TARGET_PS) \
+  $flow_dir/5_3_eco_trim.txt]
+set handle [open $flow_dir/5_3_eco_trim.txt]
+set ::balance_removed [split [string trim [read $handle]] \n]
+close $handle
 clock_balance [$block findNet clk_trunk_net_2] $::env(CLOCK_BALANCE_SPREAD_PS) $::env(CLOCK_BALANCE_SLEW_PS)
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence vt_swap \

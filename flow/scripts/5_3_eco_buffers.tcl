@@ -51,6 +51,11 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# Delay buffers of the trim plan (5_3_eco.tcl) come out of their chains; the
+# nets that lose or gain a pin are routed again with the rest
+source flow/scripts/clock_trim.tcl
+puts "ECO clock trim: [clock_trim_apply $block $flow_dir/5_3_eco_trim.txt] delay buffers removed"
+
 # Tree buffers over the clock-pin slew bound at TT take the next drive
 # (5_3_eco_clock_slew.tcl); they are legalized and routed again with the rest
 set clock_sizes 0

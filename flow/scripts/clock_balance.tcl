@@ -13,12 +13,22 @@ source flow/scripts/net_procs.tcl
 
 # Late arrival at SS and early arrival at FF, the session's two corners.
 # The arrival property brings arrivals up to date only as far as the pin's
-# level, which keeps a trial swap to the clock network.
+# level, which keeps a trial swap to the clock network. A sink below a chain
+# that the trim plan shortens (clock_trim.tcl) counts as early as the plan
+# makes it: ::balance_offsets holds its SS and FF offsets by pin name.
+set ::balance_offsets [dict create]
+set ::balance_removed {}
 proc balance_arrivals {pin} {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {![string is double -strict $late] || ![string is double -strict $early]} {
     error "no arrival at [get_full_name $pin]"
+  }
+  set name [get_full_name $pin]
+  if {[dict exists $::balance_offsets $name]} {
+    lassign [dict get $::balance_offsets $name] late_offset early_offset
+    set late [expr {$late - $late_offset}]
+    set early [expr {$early - $early_offset}]
   }
   return [list $late $early]
 }
@@ -92,6 +102,8 @@ proc clock_balance {root_net spread slew_limit} {
   foreach inst $order {
     set pins [dict get $sinks $inst]
     if {![llength $pins]} continue
+    # chain buffers that the trim plan removes keep their cell
+    if {[lsearch -exact $::balance_removed [$inst getName]] >= 0} continue
     lassign [balance_span $pins] late_low late_high early_low early_high slew
     if {$late_low >= $late_floor && $early_low >= $early_floor} continue
     set original [[$inst getMaster] getName]
