@@ -721,3 +721,23 @@ macro area. The last column names the record of each run that decided something.
      -
      -
      - K1 to K3: long clock nets below the clock gates and heads
+   * - F22
+     - 913d821; clean clone
+     - make signoff RECORD=1 on the tree of trial K3: jdc, ECO 1 and ECO 2 fail slew on one net (334.9 ps, 32 pins) and clock-pin slew at TT (67.3 ps, 11 pins), ECO 2 routes 41 nets (goal 40), and the project's clock check fails on insertion (352.8 ps); setup and hold pass
+     - +12.8 (flow, final), +12.75 (sign-off)
+     - 0
+     - +6.4 (flow), +6.38 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 26,469 (flow's design area)
+     - F22: the layouts on the tree with copied clock gates
+   * - K4
+     - 5b6f273 on F22's routed database; 4 threads
+     - the ECO with the chain trim: four delay buffers out, insertion delay 345.3 ps at SS, skew 46.8 ps; the slow net and the slow leaf stay
+     - +10.3 (flow, final)
+     - 0
+     - +9.1 (flow)
+     -
+     - 0 (ECO route)
+     -
+     - K4 and K5: the ECO's chain trim, leaf split and slew repair

@@ -11,30 +11,34 @@ hardened once and placed sixteen times. A second grade, `jdc_1250`, runs at
 (specification, The 1.25 GHz grade). `jdc` is the only level, so sign-off
 times it flat with its macros by their Liberty views.
 
-![Routed jdc block](runs/images/f21_eco1.png)
+![Routed jdc block](runs/images/f22_eco2.png)
 
-The final database of ECO 1 on the current RTL (run F21), 264 x 179 um, the
+The final database of ECO 2 on the current RTL (run F22), 264 x 179 um, the
 latest routed layout: ring SRAMs in facing pairs along the north edge, shift
-maps on the south edge west of centre, the line delay in the southeast and
-spare groups in magenta boxes. It is not signed off (Status), and ECO 2 has
-no database on it. F20a's signed-off ECO 2 is runs/images/f20a_eco2.png.
+maps on the south edge west of centre, the line delay in the southeast, spare
+groups in magenta boxes and the spares that gate the scan outputs in cyan. It
+is not signed off (Status). F20a's signed-off ECO 2 is
+runs/images/f20a_eco2.png.
 
 ## Status
 
 The current RTL is not signed off. It mends three faults of release 1.4's in
 both grades: the last pixels of a line cut short, register writes held by a
 stream of short lines (on a disabled channel too), and the register handshake
-across a reset of either domain. Run F21 (`make signoff THREADS=8 RECORD=1` on
-a clean clone of `e257f52`) built it. Release 1.2's flow and ECO 1 pass every
-sign-off check but two: setup at SS misses by 11.25 ps on one endpoint, and 18
-clock pins reach 75.6 ps of slew at TT (bar 60). The project's clock check
-fails on insertion delay (385.1 ps at SS, bar 350). The insertion delay comes
-from one branch of the clock tree, a ring pair's level-0 net of 176.9 um that
-arrives 48 ps after the next branch, and the ECO's clock balance then slowed
-561 cells toward it; the setup miss and the slow clock pins came with that
-tree but were not traced to it path by path. ECO 2's route leaves markers on
-its changed nets, so ECO 2 has no database on that layout. Record F21 gives
-the runs, and signoff/pending lists the misses.
+across a reset of either domain. Run F22 (`make signoff THREADS=8 RECORD=1` on
+a clean clone of `913d821`) built it with a clock tree whose long-net cut also
+copies clock gates. Release 1.2's flow, ECO 1 and ECO 2 pass every sign-off
+check but these: 32 pins of one net reach 334.9 ps of slew at SS (bar 320),
+11 clock pins of one leaf reach 67.3 ps at TT (bar 60), and ECO 2 routes 41
+nets again where its goal allows 40. Setup passes at +12.75 ps and hold at
++6.4 ps (ECO 2: +3.3 ps). The project's clock check fails on insertion delay,
+352.8 ps at SS (bar 350), behind a chained branch; its other scripts pass.
+Record F22 gives the run, and signoff/pending lists the misses.
+
+Commit `5b6f273` lets the ECO take delay buffers out of chained branches that
+routing left late. On F22's routed database (trial K4, not signed off) that
+took the insertion delay to 345.3 ps at SS with skew of 46.8 ps.
+K5_SENTENCE No `make signoff` has run on these commits yet.
 
 The layouts signed off last are those of runs F20 and F20a, on the RTL of
 `abcbc9c`, which lacks the write hold's fix for a disabled channel: `SIGNOFF
@@ -60,12 +64,13 @@ signoff/pending lists the grade's misses.
 
 The 1.125 GHz column is ECO 2's database of run F20a (commit `b7680f0`, on the
 RTL of `abcbc9c`, before the disabled-channel fix) unless another run is
-named; record F21 gives the current RTL's figures. The grade's column comes
+named; record F22 gives the current RTL's figures. The grade's column comes
 from run F21 on the current RTL, built before the grade's hold repair moved to
 sign-off's reference register (record G5). Its bars are the 1.125 GHz block's
-with clk at 800 ps. Timing is at SS (0.63 V, 100 C) unless a corner is named, with 5% OCV, 27 ps
-setup uncertainty and extracted parasitics. The SRAM views are typical only,
-so figures on SRAM paths, power and IR are estimates.
+with clk at 800 ps. Timing is at SS (0.63 V, 100 C) unless a corner is
+named, with 5% OCV, 27 ps setup uncertainty and extracted parasitics. The
+SRAM views are typical only, so figures on SRAM paths, power and IR are
+estimates.
 
 | Target | Bar | 1.125 GHz (F20, F20a) | 1.25 GHz grade |
 |---|---|---|---|
@@ -90,12 +95,11 @@ so figures on SRAM paths, power and IR are estimates.
 
 ## Open
 
-- The current RTL's layout misses setup, clock-pin slew and insertion delay
-  (run F21, above). Each ring pair's clock tree crosses some 170 um of the
-  north edge below its clock gate, and in F21 that net took 88.6 ps of wire
-  at SS. Cutting it in passes moved the long net up to the gate (trial T4).
-  A buffer level spread over the pair, or a gate copy for each half, is not
-  built yet. Extraction also gives the trunk's 0.16 um wires a
+- The current RTL's layout misses slew on one net, clock-pin slew on one
+  leaf and insertion delay (run F22, above). The tree stage sizes its delay
+  chains on placement estimates, and routing made the chained branches 10
+  to 30 ps later than global routing had (record F22); the ECO's chain trim
+  answers that (trial K4). Extraction also gives the trunk's 0.16 um wires a
   minimum-width wire's resistance (run T3).
 - The post-tree repair is not exactly repeatable from one tree database
   (run T1); the tree trials of run T2 stand on the branch tree-1.2.
@@ -117,10 +121,9 @@ so figures on SRAM paths, power and IR are estimates.
   leave out the late OCV derate (record V2); not traced.
 - Some tiles keep fewer spare groups than the plan's targets (record X1 to
   X12).
-- ECO 2 has no database on F21's layout. Its first route left a short on a
-  tie net, and after three repair routes 2 to 3 markers remain on its
-  changed nets, all near one point where the tie net and the `test_mode`
-  net of spare group 128 meet held nets (trial T5).
+- On F22's layout ECO 2 routes clean after two repair rounds, but its scan
+  gates use spares of eight groups, so it routes 41 nets again against the
+  goal's 40 (seven groups in F20a). The spare choice weighs added wire only.
 
 For the 1.25 GHz grade, besides the above:
 
@@ -184,12 +187,12 @@ with `-gds` and `-handoff` targets. `make signoff` rebuilds everything from a
 clean checkout (the grade's build first, in the background on `GRADE_THREADS`,
 6), signs off the four databases and runs the project scripts on each. The
 grade's routed ECO (about 16 GB) and each sign-off run take build/memory.lock
-in turn, so that they never share the machine's 47 GB; run F21 had no memory
-stop. The project scripts measure skew and insertion delay at three corners,
-scan flush, four-state reset, SLVT share, floorplan rules, hand-off read-back,
-and the spare, decap and scan-output figures where they apply. `make signoff`
-fails at the end if any step failed; `RECORD=1` writes runs/signoff.csv. A
-stage rebuilds when its inputs' content changes.
+in turn, so that they never share the machine's 47 GB; runs F21 and F22 had
+no memory stop. The project scripts measure skew and insertion delay at three
+corners, scan flush, four-state reset, SLVT share, floorplan rules, hand-off
+read-back, and the spare, decap and scan-output figures where they apply.
+`make signoff` fails at the end if any step failed; `RECORD=1` writes
+runs/signoff.csv. A stage rebuilds when its inputs' content changes.
 
 ## Folders
 
