@@ -38,6 +38,7 @@ proc clock_slew {db spef list report} {
   set ::env(CLOCK_SLEW_DB) $db
   set ::env(CLOCK_SLEW_SPEF) $spef
   set ::env(CLOCK_SLEW_LIST) $list
+  set ::env(CLOCK_SLEW_SPLITS) [expr {$list eq "" ? "" : "$::flow_dir/5_3_eco_clock_splits.txt"}]
   set ::env(CLOCK_SLEW_REPORT) $report
   exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/5_3_eco_clock_slew.tcl >@ stdout 2>@ stderr
 }

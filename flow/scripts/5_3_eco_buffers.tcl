@@ -66,6 +66,54 @@ foreach cell [read_cell_list $block $flow_dir/5_3_eco_clock_sizes.txt] {
 }
 puts "ECO clock slew: $clock_sizes tree buffers sized up"
 
+# Tree buffers far over the bound are split: a copy on the same input net
+# takes the half of the sinks, cut at the median along the longer side of
+# their box, that lies farther from the driver, and sits at its centre
+set clock_splits 0
+set handle [open $flow_dir/5_3_eco_clock_splits.txt]
+set split_names [split [string trim [read $handle]] \n]
+close $handle
+foreach name $split_names {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "no clock driver $name to split" }
+  set output [[$inst findITerm Y] getNet]
+  set members {}
+  foreach iterm [loads_of $output] {
+    set box [[$iterm getInst] getBBox]
+    lappend members [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $members] < 2} { error "clock driver $name has [llength $members] loads" }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set box [$inst getBBox]
+  set driver_at [expr {$axis == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+  set low_at [expr {[tcl::mathop::+ {*}[lmap member $low {lindex $member $axis}]] / [llength $low]}]
+  set high_at [expr {[tcl::mathop::+ {*}[lmap member $high {lindex $member $axis}]] / [llength $high]}]
+  set moved [expr {abs($high_at - $driver_at) > abs($low_at - $driver_at) ? $high : $low}]
+  set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+  set sum_x [tcl::mathop::+ {*}[lmap member $moved {lindex $member 1}]]
+  set sum_y [tcl::mathop::+ {*}[lmap member $moved {lindex $member 2}]]
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block ${name}_split_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach member $moved {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  incr clock_splits
+}
+puts "ECO clock slew: $clock_splits tree buffers split"
+
 # Setup that the Vt swaps left, then hold on the result
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence $::env(ECO_SETUP_MOVES) \
   -max_passes $::env(REPAIR_PASSES) -skip_last_gasp

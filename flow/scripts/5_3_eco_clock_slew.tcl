@@ -9,7 +9,8 @@
 #
 # The session loads TT alone. Inputs: CLOCK_SLEW_DB and CLOCK_SLEW_SPEF, the
 # database and its parasitics; CLOCK_SLEW_LIST, the file for the sizes (empty:
-# report only); CLOCK_SLEW_REPORT, the report.
+# report only); CLOCK_SLEW_SPLITS, the file for the drivers to split (read
+# only with a list); CLOCK_SLEW_REPORT, the report.
 set load_corners tt
 source flow/scripts/load.tcl
 read_db $::env(CLOCK_SLEW_DB)
@@ -48,6 +49,7 @@ if {$pins == 0} { error "no register clock pins" }
 set report [open $::env(CLOCK_SLEW_REPORT) w]
 puts $report [format "clock-pin slew at TT: %d pins, worst %.1f ps at %s, bound %s ps" $pins $overall $overall_pin $bound]
 set sizes {}
+set splits {}
 set left 0
 foreach cell [lsort [dict keys $worst]] {
   set slew [dict get $worst $cell]
@@ -58,6 +60,15 @@ foreach cell [lsort [dict keys $worst]] {
   if {[regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_(?:SL|L|R))$} $master -> size suffix]} {
     set step [lsearch $ladder $size]
     if {$step >= 0 && $step + 1 < [llength $ladder]} { set larger [lindex $ladder [expr {$step + 1}]]$suffix }
+  }
+  # A driver far over the bound has a wire-bound net, which a larger drive
+  # barely helps (run F22: BUFx12f to BUFx16f took a leaf of 22 sinks from
+  # 68.1 to 67.3 ps): a copy of it takes half the sinks instead (trial K5:
+  # the worst clock pin at TT then 40.6 ps)
+  if {$slew > $bound + $::env(CLOCK_SLEW_SPLIT_PS)} {
+    puts $report [format "  %s %s: %.1f ps, split" $cell $master $slew]
+    lappend splits $cell
+    continue
   }
   if {$larger eq ""} {
     puts $report [format "  %s %s: %.1f ps, no larger drive, left" $cell $master $slew]
@@ -74,5 +85,8 @@ if {$::env(CLOCK_SLEW_LIST) ne ""} {
   set handle [open $::env(CLOCK_SLEW_LIST) w]
   foreach size $sizes { puts $handle $size }
   close $handle
-  puts "ECO clock slew: [llength $sizes] tree buffers to a larger drive, $left left"
+  set handle [open $::env(CLOCK_SLEW_SPLITS) w]
+  foreach cell $splits { puts $handle $cell }
+  close $handle
+  puts "ECO clock slew: [llength $sizes] tree buffers to a larger drive, [llength $splits] to split, $left left"
 }
