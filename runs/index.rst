@@ -741,3 +741,13 @@ macro area. The last column names the record of each run that decided something.
      - 0 (ECO route)
      -
      - K4 and K5: the ECO's chain trim, leaf split and slew repair
+   * - K5
+     - 0e4dc93 and a repair_design call, on F22's routed database; 4 threads
+     - the ECO with the chain trim and the leaf split: worst clock pin at TT 40.6 ps, insertion 345.4 ps, skew 50.2 ps; F22's slow net stays
+     - +12.2 (flow, final)
+     - 0
+     - +6.0 (flow)
+     -
+     - 0 (ECO route)
+     -
+     - K4 and K5: the ECO's chain trim, leaf split and slew repair

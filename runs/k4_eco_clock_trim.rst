@@ -40,3 +40,32 @@ same guided database. The project's clock check on K4's final database::
 The insertion delay passes with 4.7 ps to spare. The slow net of F22 stays
 (``_089348_/A1`` 368.3 ps at FF in the flow's report), and the leaf of the
 slow clock pins was sized as in F22. The trial was not signed off.
+
+Trial K5: the leaf split
+========================
+As K4, with a tree buffer whose clock pins at TT pass ``CLOCK_SLEW_TT_PS``
+(57 ps) by more than ``CLOCK_SLEW_SPLIT_PS`` (5 ps) split in two (commit
+0e4dc93), and a ``repair_design`` call after it on the extracted
+parasitics, which that commit leaves out::
+
+  clock-pin slew at TT: 10116 pins, worst 68.1 ps at u_peak_search.u_vertical_divider.denominator_3[12]$_DFF_P_/CLK, bound 57 ps
+    clkbuf_4_4_0_u_peak_search.clock_9 BUFx12f_ASAP7_75t_SL: 68.1 ps, split
+  ECO clock trim: 4 delay buffers removed
+  ECO clock slew: 1 tree buffers split
+  [INFO RSZ-0034] Found 2 slew violations.
+  [INFO RSZ-0038] Inserted 1 buffers in 2 nets.
+  ECO hold cells: 725 cells added, 29 resized or moved, 1541 nets routed again
+  ECO route: 0 markers
+  clock-pin slew at TT: 10116 pins, worst 40.6 ps at u_peak_search.above_6[16]$_DFF_P_/CLK   (after)
+  worst slack max 12.2, worst slack min 6.0   (6_final_timing.txt)
+  clk      all      10041     295.2     345.4     50.2     (SS)
+  clk      all      10041     233.4     274.7     41.3     (TT)
+  clk      all      10041     199.1     243.8     44.7     (FF)
+
+The split took the worst clock pin at TT from 68.1 to 40.6 ps, and the
+clock check passes at every corner. ``repair_design`` did not mend F22's
+slow net: the final report still has its loads over 320 ps (``_089348_/A1``
+364.5 ps at FF), so the call is not kept. That net's driver is a buffer
+already in SLVT with 62 loads; splitting it as the leaf was split is the
+next step, not built. K5 was not signed off; its figures are the flow's and
+the project clock check's.

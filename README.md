@@ -36,9 +36,11 @@ nets again where its goal allows 40. Setup passes at +12.75 ps and hold at
 Record F22 gives the run, and signoff/pending lists the misses.
 
 Commit `5b6f273` lets the ECO take delay buffers out of chained branches that
-routing left late. On F22's routed database (trial K4, not signed off) that
-took the insertion delay to 345.3 ps at SS with skew of 46.8 ps.
-K5_SENTENCE No `make signoff` has run on these commits yet.
+routing left late, and `0e4dc93` splits a clock driver far over the
+clock-pin slew bound. On F22's routed database (trial K5, not signed off)
+they gave an insertion delay of 345.4 ps at SS, skew of 50.2 ps and a worst
+clock pin of 40.6 ps at TT; the slow net stays. No `make signoff` has run on
+these commits yet.
 
 The layouts signed off last are those of runs F20 and F20a, on the RTL of
 `abcbc9c`, which lacks the write hold's fix for a disabled channel: `SIGNOFF
@@ -98,9 +100,12 @@ estimates.
 - The current RTL's layout misses slew on one net, clock-pin slew on one
   leaf and insertion delay (run F22, above). The tree stage sizes its delay
   chains on placement estimates, and routing made the chained branches 10
-  to 30 ps later than global routing had (record F22); the ECO's chain trim
-  answers that (trial K4). Extraction also gives the trunk's 0.16 um wires a
-  minimum-width wire's resistance (run T3).
+  to 30 ps later than global routing had (record F22). The ECO's chain trim
+  and leaf split mend the last two on F22's routed database (trial K5), by
+  no sign-off run yet. The slow net, whose driver is a repair buffer already
+  in SLVT with 62 loads, has no mend; `repair_design` in the ECO left it.
+  Extraction also gives the trunk's 0.16 um wires a minimum-width wire's
+  resistance (run T3).
 - The post-tree repair is not exactly repeatable from one tree database
   (run T1); the tree trials of run T2 stand on the branch tree-1.2.
 - A line that follows one that lost both its end and its TLAST is lost, and
