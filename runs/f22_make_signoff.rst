@@ -96,3 +96,46 @@ The frozen check passes (no cell added, moved, removed or resized), hold is
 flow (ECO 2 had no pending rows for them). The project scripts pass but the
 clock check (352.8 ps at SS). The goal of 40 nets counts seven tie nets, as
 F20a's spare choice needed; the choice weighs added wire only.
+
+The grade
+=========
+The grade's build took 151 minutes (9,062 s) on 6 threads beside release
+1.2's, the first with ``HOLD_AT_REFERENCE``. Its long-net cut did not settle
+in the six passes (the fourth to sixth each cut one net with one copy)::
+
+  worst slack max 15.8, worst slack min 13.0      (4_cts_timing.txt)
+  clock balance: 1208 cells, 11413 sinks from 292.1 to 412.2 ps at SS, 170.1 to 266.5 ps at FF
+  clock balance: 439 cells to a slower Vt, sinks from 349.7 to 412.0 ps at SS, 192.9 to 265.5 ps at FF
+  ECO decap: 2615 decap cells removed beside new cells
+  ECO hold cells: 656 cells added, 8 resized or moved, 1329 nets routed again
+  worst slack max -5.0, worst slack min 6.7       (6_final_timing.txt; F21 -20.8, 5.2)
+
+Sign-off of ``jdc_1250``::
+
+  OPEN  slack   fail setup/func/SS: -0.00531 ns (at least 0), ref_in_tdata[36] to stream_data[36]$_DFF_P_/D; 1 of 24203 endpoints miss
+  OPEN  rtl     fail registers: 1246 of 11563 registers' next states differ from the RTL
+  SIGNOFF FAIL jdc_1250 (not signed off): 25 passed; failed: frozen, clocks, electrical; open: rtl, slack
+
+frozen, clocks and electrical fail only on their pending rows from F21,
+which nothing under them fails now: the frozen check finds ports, pins, pin
+order and outline equal to F22's ECO 2, and port skew, clock-pin slew and
+slew pass. Hold is +6.7 ps, power 79.3 mW. The hold repair at sign-off's
+reference register added 656 hold cells (F21: 1,771) and took the reference
+input paths from -20.9 ps on 41 endpoints to -5.3 ps on one. The project's
+clock check fails on insertion delay, 412.4 ps at SS (bar 350), with skew of
+61.6, 66.7 and 79.1 ps at SS, TT and FF (bar 80).
+The figures step fails on decap, 219.2 pF at TT (bar 220; F21 214.5 pF),
+with 137 spare groups. Scan flush, four-state reset, SLVT share, floorplan
+rules and the hand-off read-back pass.
+
+The run
+=======
+``make signoff`` took 4 hours 26 minutes (09:30 to 13:57) and exited with
+status 2, with the step times::
+
+  jdc-build 7283 s, eco1-build 1238 s, eco2-build 1374 s, grade-build 9062 s
+  signoff-jdc 2069 s, signoff-jdc_eco1 1481 s, signoff-jdc_eco2 1423 s, signoff-jdc_1250 1450 s
+  failed steps: check-skew, eco1-check-skew, eco2-check-skew, grade-check-skew, grade-figures and the four sign-off runs
+
+runs/signoff.csv keeps the figures of F20 and F20a, the layouts signed off
+last; F22's ``RECORD=1`` rows were not committed.

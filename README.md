@@ -31,9 +31,11 @@ copies clock gates. Release 1.2's flow, ECO 1 and ECO 2 pass every sign-off
 check but these: 32 pins of one net reach 334.9 ps of slew at SS (bar 320),
 11 clock pins of one leaf reach 67.3 ps at TT (bar 60), and ECO 2 routes 41
 nets again where its goal allows 40. Setup passes at +12.75 ps and hold at
-+6.4 ps (ECO 2: +3.3 ps). The project's clock check fails on insertion delay,
-352.8 ps at SS (bar 350), behind a chained branch; its other scripts pass.
-Record F22 gives the run, and signoff/pending lists the misses.
++6.4 ps (ECO 2: +3.3 ps); the slack item of `jdc` and `jdc_eco1` failed only
+on its pending row from F21, which is gone. The project's clock check fails
+on insertion delay, 352.8 ps at SS (bar 350), behind a chained branch; its
+other scripts pass. Record F22 gives the run, and signoff/pending lists the
+misses.
 
 Commit `5b6f273` lets the ECO take delay buffers out of chained branches that
 routing left late, and `0e4dc93` splits a clock driver far over the
@@ -53,14 +55,16 @@ The last release is **release 1.4**, commit `89ae0df` (run F19), which builds
 from that commit and has the three faults. doc/releases.rst gives each
 release's run and what it left open.
 
-Release 1.5 is in progress. It adds the 1.25 GHz grade (`jdc_1250`, its own
-RTL define, flow, bench and sign-off configuration, with the 1.125 GHz
-block's ports, pins, pin order and outline frozen), shift-mode timing models
-in every hand-off, and the three fixes. The grade is not signed off. In
-F21 setup fails on 41 reference input paths by up to 20.9 ps, the register
-comparison still finds 1,246 registers that differ, and the grade's clock
-tree misses its insertion delay, skew, slew and port skew bars.
-signoff/pending lists the grade's misses.
+Release 1.5 is not finished, and its work waits while the current RTL's
+layouts are closed. It adds the 1.25 GHz grade (`jdc_1250`, its own RTL
+define, flow, bench and sign-off configuration, with the 1.125 GHz block's
+ports, pins, pin order and outline frozen), shift-mode timing models in every
+hand-off, and the three fixes. The grade is not signed off. In F22, its first
+build with the hold repair at sign-off's reference register, setup misses by
+5.3 ps on one reference input path, the register comparison still finds
+1,246 registers that differ, and the project's clock check finds 412.4 ps of
+insertion delay at SS; port skew, clock-pin slew, slew and the frozen ports,
+pins and outline pass. signoff/pending lists the grade's misses.
 
 ## Targets and results
 
@@ -68,7 +72,8 @@ The 1.125 GHz column is ECO 2's database of run F20a (commit `b7680f0`, on the
 RTL of `abcbc9c`, before the disabled-channel fix) unless another run is
 named; record F22 gives the current RTL's figures. The grade's column comes
 from run F21 on the current RTL, built before the grade's hold repair moved to
-sign-off's reference register (record G5). Its bars are the 1.125 GHz block's
+sign-off's reference register (record G5); record F22 gives the grade's
+figures with it. Its bars are the 1.125 GHz block's
 with clk at 800 ps. Timing is at SS (0.63 V, 100 C) unless a corner is
 named, with 5% OCV, 27 ps setup uncertainty and extracted parasitics. The
 SRAM views are typical only, so figures on SRAM paths, power and IR are
@@ -132,29 +137,25 @@ estimates.
 
 For the 1.25 GHz grade, besides the above:
 
-- It is not signed off. In F21, setup fails on 41 reference input paths
-  (-20.9 ps). The repair sessions timed the inputs' hold at SS against the
-  FF mean arrival and added hold cells for misses that no sign-off corner
-  has (record G5). The grade's hold repair now times the ports against
-  sign-off's reference register (`HOLD_AT_REFERENCE`); on F20b's database
-  its ECO added 601 hold cells instead of 870, but no grade has been routed
-  with it yet.
+- It is not signed off. In F22 setup misses by 5.3 ps on one reference
+  input path (F21: 20.9 ps on 41), after the hold repair moved to sign-off's
+  reference register (`HOLD_AT_REFERENCE`, record G5), which added 656 hold
+  cells where F21's added 1,771.
 - The register comparison finds 1,246 differing registers in the carry-save
   stages of the interpolator and deblur. The 21 RTL registers without a
   partner are bits that synthesis removed, such as the constant
   `window_base[4:0]`, and the differing registers read them (record G5, by
   inference).
-- Its clock tree in F21 has 452.4 ps of insertion delay at SS and 140.2 ps
-  of skew at FF (bars 350 and 80), set by a peak-search gate's subtree whose
-  first two nets run 129 and 145 um (record F21). The tree's port skew,
-  clock-pin slew and a clock buffer's 401.5 ps input slew fail with it, and
-  the ECO's hold cells took its decap to 214.5 pF (bar 220).
+- Its clock tree in F22 has 412.4 ps of insertion delay at SS (bar 350),
+  with skew of 61.6 to 79.1 ps; the long-net cut did not settle in its six
+  passes, and the ECO's chain trim and leaf split came after F22. The ECO's
+  hold cells took its decap to 219.2 pF (bar 220) (record F22).
 - Global placement still spreads cells in its last iterations (HPWL +15.8% in
   G4b's last 10), though less than at a density of 0.62 (run G4).
 - The seed loop is at 13 of 13 cycles, with no cycle to spare.
 - Its IR drop (0.89% VDD at the workload in F21, 1.31% at 1.25 times peak
-  in G4c) is above the share that the integration notes give release 1.2
-  (design review, finding 45).
+  in G4c; not read from F22) is above the share that the integration notes
+  give release 1.2 (design review, finding 45).
 - The extra benches' runs count for the mutant check but not at a release,
   where three mutants and three control mutants survived the locked bench
   alone (27 of 30 and 17 of 20, on the RTL of `abcbc9c`).
@@ -177,8 +178,10 @@ constraints, sign-off's lock, design, bench, coverage and mutant checks on
 `jdc_eco1` and `jdc_eco2`, the flows of release 1.2 and of the grade through
 global placement, side by side on half the threads each, with their own checks
 and `signoff run --early`, and the four-state reset simulation on the RTL and
-the synthesized netlist. `.ci/run` on a clean clone of `31e263f` (8 threads)
-passed in 14.4 minutes; the commit after it changes only this line.
+the synthesized netlist. `.ci/run` on a clean clone of `5b6f273` (8 threads,
+beside a sign-off run) passed in 15.3 minutes; the commits after it change
+the ECO's scripts, which CI does not run, records, signoff/pending and this
+file.
 
 ## Build and sign-off
 
