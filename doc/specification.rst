@@ -1059,7 +1059,10 @@ tree and its balance after placement.
    * - late leaf
      - more than 35 ps after the median leaf
    * - delay buffer
-     - BUFx12f_ASAP7_75t_SL, about 17 ps at SS
+     - BUFx2_ASAP7_75t_SL, planned at 15 ps at SS (17 to 25 ps on run
+       F22's routed tree)
+   * - long inner nets
+     - cut over 100 um into groups of at most 80 um, in up to six passes
    * - clock routing layers
      - M6 and M7
 
@@ -1102,12 +1105,24 @@ not with an early SRAM clock.
 
 Root balance comes last. The builder's own delay buffers are removed, every
 gate hangs straight on the root net, and a branch head that drives a single
-buffer is bypassed. A leaf whose sinks arrive more than 35 ps after the median
-leaf, such as the pixel ingress at the west edge, moves to a copy of its branch
-head beside it, in groups of up to eight leaves within 30 um. A BUFx16f at the
-root drives the long wire out to each copy. Every branch on the root net then
-gets as many delay buffers as fit below the mean sink arrival of the slowest
-branch, in at most three passes.
+buffer is bypassed. Long inner nets are then cut: a tree buffer or clock gate
+below the root whose loads are all tree buffers spread over more than 100 um
+gets copies on its own input net, one for each group of loads within 80 um,
+and the cut runs again up the tree, in at most six passes, until no such net
+is left. Copies of a gate, which share its enable and scan enable, and copies
+of a buffer on the root net stay beside their source at the root, so that
+each copy's output runs to its group alone; other copies sit at the centre of
+their group. Before gates and root-net buffers were copied, a ring pair's
+level-0 net grew to 176.9 um with seven loads and set the latest sink at
+384.5 ps at SS (run F21); with the copies the latest sink at global route fell
+from 380.1 to 334.6 ps on the same placement (trial K3, run F22's tree).
+A leaf whose sinks arrive more than 35 ps after the median leaf, such as the
+pixel ingress at the west edge, moves to a copy of its branch head beside it,
+in groups of up to eight leaves within 30 um. A BUFx16f at the root drives the
+long wire out to each copy. Every branch on the root net then gets a chain of
+delay buffers that brings its latest sink to 30 ps under that of the slowest
+branch without a chain, as placement estimates give them, in at most four
+passes.
 
 The tree stage balances on estimated wires, and routing moves the branches
 apart again. In run F7b the branch means at SS spread from 302 to 395 ps after
@@ -1120,6 +1135,19 @@ none of its sinks passes the latest arrival and no sink's slew passes 55 ps at
 SS. On F7b's tree this took skew from 103.5 to 61.5 ps at SS and from 98.6 to
 74.1 ps at FF (run C5). It can only delay sinks, so the insertion delay stays
 that of the latest sink.
+
+Before that balance, a chained branch whose latest sink at SS is later than
+335 ps on the extracted tree loses delay buffers from the end of its chain,
+the fewest that bring it to 335 ps or under, and the balance counts that
+branch's sinks as early as the removal makes them. The removal goes in with
+the ECO's other netlist changes, whose nets are routed again. On run F22's
+routed tree the four latest branches were chained (353.9 to 344.8 ps); the
+trim took one buffer from each, and the insertion delay came out at 345.3 ps
+(trial K4, not a sign-off run). After the balance, a tree buffer that drives
+a register clock pin over 57 ps at TT takes the next drive of its family, or,
+when it is more than 5 ps over, is split: a copy on its input net takes the
+half of its sinks farther from it. On F22's tree a larger drive moved the
+worst clock pin from 68.1 to 67.3 ps, and the split to 40.6 ps (trial K5).
 
 Skew counts the sequential sinks, which are the flip-flops and the SRAM clock
 pins. A gate's clock pin is a node of the tree and is listed apart.
