@@ -20,10 +20,11 @@ line cut short, register writes held by a stream of short lines, and the
 register handshake across a reset of either domain (verification notes, Cut
 lines and the register handshake). The layouts of runs F20 and F20a were
 signed off on the RTL of abcbc9c, before the write hold's fix for a disabled
-channel (77d2279). Run F21 built the current RTL and failed: one late branch
-of its clock tree took the insertion delay past its bar, and setup and the
-clock-pin slew failed on the same tree (record F21).
-Release 1.4 builds from its own commit, 89ae0df. Release 1.5 has no release
+channel (77d2279). Run F22 built the current RTL on a tree whose long-net cut
+copies clock gates, and failed on the slew of one net, the clock-pin slew of
+one leaf, ECO 2's count of rerouted nets and, by 2.8 ps, the insertion delay
+(record F22); the ECO's chain trim and leaf split came after it (records K4
+and K5). Release 1.4 builds from its own commit, 89ae0df. Release 1.5 has no release
 run yet, and its grade is not signed off.
 
 What stands on main:
@@ -48,6 +49,9 @@ What stands on main:
   access bench tests/jdc_access_tb.sv. ECO 2's repair route is no longer
   stopped by a marker against its own obstructions (record F20), and its
   first route leaves its markers to the repair rounds (record F21).
+- The tree stage's long-net cut with copies of clock gates and root-net
+  buffers (record K1 to K3), and the ECO's chain trim and leaf split (records
+  K4 and K5), in both grades.
 
 The trial builds and their figures are in the run record G1 onwards. Design
 review findings 38 to 47 come from the review of the grade.
