@@ -178,10 +178,8 @@ constraints, sign-off's lock, design, bench, coverage and mutant checks on
 `jdc_eco1` and `jdc_eco2`, the flows of release 1.2 and of the grade through
 global placement, side by side on half the threads each, with their own checks
 and `signoff run --early`, and the four-state reset simulation on the RTL and
-the synthesized netlist. `.ci/run` on a clean clone of `5b6f273` (8 threads,
-beside a sign-off run) passed in 15.3 minutes; the commits after it change
-the ECO's scripts, which CI does not run, records, signoff/pending and this
-file.
+the synthesized netlist. `.ci/run` on a clean clone of `c61d1f4` (8 threads)
+passed in 12.3 minutes; the commit after it changes only this line.
 
 ## Build and sign-off
 
