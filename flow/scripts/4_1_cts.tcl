@@ -336,7 +336,6 @@ foreach net [$block getNets] {
 
   # The driver moves to the largest patch and copies serve the others
   set source [$driver getInst]
-  set input_net [[$source findITerm A] getNet]
   set largest ""
   dict for {key members} $groups {
     if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} { set largest $key }
@@ -353,18 +352,9 @@ foreach net [$block getNets] {
       place_at $source $centroid
       continue
     }
-    set name "[$source getName]_patch_[incr copies]"
-    set copy [odb::dbInst_create $block [$source getMaster] $name]
+    set copy [copy_driver $block $source "[$source getName]_patch_[incr copies]" \
+      [lmap member $members {lindex $member 0}]]
     place_at $copy $centroid
-    [$copy findITerm A] connect $input_net
-    set copy_net [odb::dbNet_create $block ${name}_net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
   }
 }
 puts "leaf patches: $copies driver copies for sinks spread over more than $::env(CTS_LEAF_PATCH_UM) um, $retapped sinks moved to leaves"
@@ -420,14 +410,7 @@ close $report
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} continue
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [loads_of $output] {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  bypass_buffer $inst
   incr removed
 }
 
@@ -537,33 +520,20 @@ proc cut_long_nets {tag} {
     set net [$block findNet $net_name]
     set source [[driver_of $net] getInst]
     set gate [is_gate $source]
-    set input_pin [expr {$gate ? "CLK" : "A"}]
-    set output_pin [expr {$gate ? "GCLK" : "Y"}]
-    set input_net [[$source findITerm $input_pin] getNet]
+    set input_net [[$source findITerm [expr {$gate ? "CLK" : "A"}]] getNet]
     set at_root [expr {$gate || $input_net eq $root_net}]
     set groups [split_groups $members [um $::env(CTS_GROUP_SPAN_UM)]]
     if {[llength $groups] < 2} continue
     if {!$at_root} { place_at $source [box_center [lindex $groups 0]] }
     set index 0
     foreach group [lrange $groups 1 end] {
-      set name "[$source getName]_${tag}_[incr index]"
-      set copy [odb::dbInst_create $block [$source getMaster] $name]
+      set loads [lmap member $group {[$block findInst [lindex $member 0]] findITerm A}]
+      set copy [copy_driver $block $source "[$source getName]_${tag}_[incr index]" $loads \
+        [expr {$gate ? {ENA SE} : {}}]]
       if {$at_root} {
         place_at $copy [center [$source getBBox]]
       } else {
         place_at $copy [box_center $group]
-      }
-      if {$gate} {
-        foreach pin {ENA SE} { [$copy findITerm $pin] connect [[$source findITerm $pin] getNet] }
-      }
-      [$copy findITerm $input_pin] connect $input_net
-      set copy_net [odb::dbNet_create $block ${name}_net]
-      $copy_net setSigType CLOCK
-      [$copy findITerm $output_pin] connect $copy_net
-      foreach member $group {
-        set input [[$block findInst [lindex $member 0]] findITerm A]
-        $input disconnect
-        $input connect $copy_net
       }
       incr driver_copies
     }

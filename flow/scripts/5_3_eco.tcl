@@ -48,11 +48,8 @@ global_route -start_incremental
 # 5_3_eco_buffers.tcl takes them out). Then branches that routing left early
 # move to slower Vt, counting the trimmed branches as the plan makes them, so
 # that the setup and hold work below sees the clock nearly as it will be.
-set ::balance_offsets [clock_trim_plan [$block findNet clk_trunk_net_2] $::env(CLOCK_TRIM_TARGET_PS) \
-  $flow_dir/5_3_eco_trim.txt]
-set handle [open $flow_dir/5_3_eco_trim.txt]
-set ::balance_removed [split [string trim [read $handle]] \n]
-close $handle
+lassign [clock_trim_plan [$block findNet clk_trunk_net_2] $::env(CLOCK_TRIM_TARGET_PS) \
+  $flow_dir/5_3_eco_trim.txt] ::balance_offsets ::balance_removed
 clock_balance [$block findNet clk_trunk_net_2] $::env(CLOCK_BALANCE_SPREAD_PS) $::env(CLOCK_BALANCE_SLEW_PS)
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence vt_swap \

@@ -96,20 +96,11 @@ foreach name $split_names {
   set low_at [expr {[tcl::mathop::+ {*}[lmap member $low {lindex $member $axis}]] / [llength $low]}]
   set high_at [expr {[tcl::mathop::+ {*}[lmap member $high {lindex $member $axis}]] / [llength $high]}]
   set moved [expr {abs($high_at - $driver_at) > abs($low_at - $driver_at) ? $high : $low}]
-  set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+  set copy [copy_driver $block $inst ${name}_split [lmap member $moved {lindex $member 0}]]
   set sum_x [tcl::mathop::+ {*}[lmap member $moved {lindex $member 1}]]
   set sum_y [tcl::mathop::+ {*}[lmap member $moved {lindex $member 2}]]
   $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  set copy_net [odb::dbNet_create $block ${name}_split_net]
-  $copy_net setSigType CLOCK
-  [$copy findITerm Y] connect $copy_net
-  foreach member $moved {
-    set iterm [lindex $member 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
   incr clock_splits
 }
 puts "ECO clock slew: $clock_splits tree buffers split"

@@ -35,36 +35,22 @@ proc trim_next_pin {buffer} {
 }
 
 # Finds the plan. Returns a dict of pin name -> {SS offset, FF offset} for
-# every sink below a trimmed chain, writes the buffers to remove to the list
-# file, one name a line, and prints one line a trimmed branch. Needs the
-# timer at SS and FF with the extracted parasitics; balance_tree and
-# balance_arrivals come from clock_balance.tcl.
+# every sink below a trimmed chain and the list of buffers to remove, writes
+# that list to the list file, one name a line, and prints one line a trimmed
+# branch. Needs the timer at SS and FF with the extracted parasitics;
+# balance_tree and balance_arrivals come from clock_balance.tcl.
 proc clock_trim_plan {root_net target list} {
   sta::worst_slack_cmd max
   set offsets [dict create]
   set removed {}
   set trimmed 0
+  # Sinks below every tree cell, as the clock balance walks the tree
+  balance_tree $root_net
+  set tree_sinks $sinks
   foreach iterm [loads_of $root_net] {
     set chain [trim_chain [$iterm getInst]]
     if {![llength $chain]} continue
-    # Sinks below the chain, through buffers and gates
-    set sinks {}
-    set queue [list [[[lindex $chain end] findITerm Y] getNet]]
-    while {[llength $queue]} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      if {$net eq "NULL"} continue
-      foreach load [loads_of $net] {
-        set inst [$load getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match ICG* $master]} {
-          lappend queue [[clock_output $inst] getNet]
-          continue
-        }
-        set pin [get_pins -quiet "[$inst getName]/[[$load getMTerm] getName]"]
-        if {$pin ne ""} { lappend sinks $pin }
-      }
-    }
+    set sinks [dict get $tree_sinks [lindex $chain 0]]
     if {![llength $sinks]} continue
     set latest -1e9
     foreach pin $sinks {
@@ -96,7 +82,7 @@ proc clock_trim_plan {root_net target list} {
   foreach name $removed { puts $handle $name }
   close $handle
   puts "clock trim: $trimmed branches over $target ps at SS, [llength $removed] delay buffers to remove"
-  return $offsets
+  return [list $offsets $removed]
 }
 
 # Takes the listed chain buffers out of the database: each one's loads move
@@ -110,14 +96,7 @@ proc clock_trim_apply {block list} {
     if {$name eq ""} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![string match clkdelay_* $name]} { error "no chain buffer $name" }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [loads_of $output] {
-      $iterm disconnect
-      $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    bypass_buffer $inst
     incr count
   }
   return $count

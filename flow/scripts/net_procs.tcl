@@ -21,6 +21,39 @@ proc clock_output {inst} {
   return [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
 }
 
+# Takes a buffer out of its net: the loads of its output move to its input
+# net, and the cell and its output net go
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [loads_of $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# A copy of a clock driver (buffer or gate) named NAME on the same input net,
+# and on the same nets at the pins listed in SHARED (a gate's ENA and SE),
+# driving a new clock net NAME_net that takes the given load pins. The caller
+# places the copy.
+proc copy_driver {block source name loads {shared {}}} {
+  set gate [string match ICG* [[$source getMaster] getName]]
+  set input_pin [expr {$gate ? "CLK" : "A"}]
+  set copy [odb::dbInst_create $block [$source getMaster] $name]
+  foreach pin $shared { [$copy findITerm $pin] connect [[$source findITerm $pin] getNet] }
+  [$copy findITerm $input_pin] connect [[$source findITerm $input_pin] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [clock_output $copy] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $copy
+}
+
 # Reads a list of "name old new" lines, one cell each, as the ECO writes it,
 # and checks each cell against the database: it must exist and still have
 # the master that the list names as old. Returns {inst new} pairs; the caller
