@@ -14,7 +14,8 @@ times it flat with its macros by their Liberty views.
 ![Routed jdc block](runs/images/f22_eco2.png)
 
 The final database of ECO 2 on the current RTL (run F22), 264 x 179 um, the
-latest routed layout: ring SRAMs in facing pairs along the north edge, shift
+latest layout of a sign-off run (trials K4 and K5 changed a few clock cells
+of it): ring SRAMs in facing pairs along the north edge, shift
 maps on the south edge west of centre, the line delay in the southeast, spare
 groups in magenta boxes and the spares that gate the scan outputs in cyan. It
 is not signed off (Status). F20a's signed-off ECO 2 is
@@ -178,8 +179,9 @@ constraints, sign-off's lock, design, bench, coverage and mutant checks on
 `jdc_eco1` and `jdc_eco2`, the flows of release 1.2 and of the grade through
 global placement, side by side on half the threads each, with their own checks
 and `signoff run --early`, and the four-state reset simulation on the RTL and
-the synthesized netlist. `.ci/run` on a clean clone of `c61d1f4` (8 threads)
-passed in 12.3 minutes; the commit after it changes only this line.
+the synthesized netlist. `.ci/run` on a clean clone of `afb5dfd` (8 threads)
+passed in 13.6 minutes; the commit after it changes only this line and the
+picture's caption.
 
 ## Build and sign-off
 
