@@ -49,7 +49,7 @@ max = 0
 
 # The nets that the change needs: for each of the 16 chains its end net and
 # the new net from its gate to the output buffer, the test_mode net, and the
-# tie nets of the 7 groups whose spares are used
+# tie nets of the groups whose spares are used, at most 7 (SCAN_GATE_GROUPS)
 [[goal]]
 figure = "nets_rerouted"
 max = 40

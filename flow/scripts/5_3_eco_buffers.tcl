@@ -105,6 +105,38 @@ foreach name $split_names {
 }
 puts "ECO clock slew: $clock_splits tree buffers split"
 
+# Signal nets over ECO_SLEW_PS at SS whose driver is SLVT already
+# (5_3_eco_slew.tcl) are wire-bound: in run F22 an SLVT BUFx16f drove 62
+# loads in the channel between the two shift-map SRAMs from the far side of
+# one of them, and its far loads reached 334.9 ps at SS over the routed
+# detour. A buffer of ECO_SLOW_NET_BUFFER at the centre of the loads takes
+# them all, so that the long wire drives one input.
+set slow_buffers 0
+set master [[ord::get_db] findMaster $::env(ECO_SLOW_NET_BUFFER)]
+if {$master eq "NULL"} { error "no master $::env(ECO_SLOW_NET_BUFFER)" }
+set handle [open $flow_dir/5_3_eco_slow_nets.txt]
+set slow_names [split [string trim [read $handle]] \n]
+close $handle
+foreach name $slow_names {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "no slow net $name to buffer" }
+  set loads [loads_of $net]
+  if {![llength $loads]} { error "slow net $name has no loads" }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set buffer [buffer_loads $block $net $master eco_slew_$slow_buffers]
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  incr slow_buffers
+}
+puts "ECO slew: $slow_buffers slow nets buffered at their loads"
+
 # Setup that the Vt swaps left, then hold on the result
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence $::env(ECO_SETUP_MOVES) \
   -max_passes $::env(REPAIR_PASSES) -skip_last_gasp

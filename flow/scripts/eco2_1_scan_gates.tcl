@@ -162,7 +162,50 @@ dict for {chain data} $chains {
 if {[llength $unreachable]} {
   error "no usable spare within $::env(SCAN_GATE_REACH_UM) um of added wire for chain(s) $unreachable"
 }
-set matched [least_cost_assignment $added [dict size $chains] [llength $spares]]
+# Each spare group whose spares the gates use adds its tie net to the nets
+# that the change reroutes, so the assignment uses at most SCAN_GATE_GROUPS
+# groups: while it uses more, the used group with the fewest gates (on a tie,
+# the most added wire) is taken out and the assignment made again. Run F22's
+# layout gave eight groups to the least wire alone.
+proc spare_group {spare} {
+  if {![regexp {^spare_([0-9]+)_} [[lindex $spare 0] getName] -> group]} { error "[[lindex $spare 0] getName]: no spare group" }
+  return $group
+}
+set excluded [dict create]
+while 1 {
+  set cost $added
+  set column 0
+  foreach spare $spares {
+    incr column
+    if {![dict exists $excluded [spare_group $spare]]} continue
+    for {set row 1} {$row <= [dict size $chains]} {incr row} { dict set cost $row $column 1e12 }
+  }
+  set matched [least_cost_assignment $cost [dict size $chains] [llength $spares]]
+  set use [dict create]
+  set short 0
+  dict for {row column} $matched {
+    set wire [dict get $cost $row $column]
+    if {$wire >= 1e12} { incr short; continue }
+    set group [spare_group [lindex $spares [expr {$column - 1}]]]
+    if {![dict exists $use $group]} { dict set use $group {0 0.0} }
+    lassign [dict get $use $group] gates total
+    dict set use $group [list [expr {$gates + 1}] [expr {$total + $wire}]]
+  }
+  if {$short} {
+    error "the gates need more than [dict size $use] spare groups within $::env(SCAN_GATE_REACH_UM) um of added wire, at most $::env(SCAN_GATE_GROUPS) allowed"
+  }
+  if {[dict size $use] <= $::env(SCAN_GATE_GROUPS)} break
+  set drop [lindex [lsort -command {apply {{a b} {
+    lassign [lindex $a 1] gates_a wire_a
+    lassign [lindex $b 1] gates_b wire_b
+    if {$gates_a != $gates_b} { return [expr {$gates_a - $gates_b}] }
+    return [expr {$wire_a > $wire_b ? -1 : ($wire_a < $wire_b ? 1 : 0)}]
+  }}} [lmap group [dict keys $use] {list $group [dict get $use $group]}]] 0 0]
+  puts "Scan gates: [dict size $use] spare groups used, group $drop taken out"
+  dict set excluded $drop 1
+}
+puts "Scan gates: [dict size $use] spare groups used: [lsort [dict keys $use]]"
+set added $cost
 set assigned [dict create]
 set row 0
 set short {}

@@ -54,6 +54,22 @@ proc copy_driver {block source name loads {shared {}}} {
   return $copy
 }
 
+# A buffer of MASTER named NAME whose input goes on a signal net and whose
+# output, a new net NAME_net, takes every load of that net. The caller places
+# the buffer.
+proc buffer_loads {block net master name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType SIGNAL
+  foreach iterm [loads_of $net] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
 # Reads a list of "name old new" lines, one cell each, as the ECO writes it,
 # and checks each cell against the database: it must exist and still have
 # the master that the list names as old. Returns {inst new} pairs; the caller

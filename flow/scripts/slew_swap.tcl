@@ -6,12 +6,15 @@
 # every net is read, for a session without an incremental global route, where
 # the timer must be asked nothing after a swap through the database; with 0
 # each is made as it is found, and later nets are read with it in.
-# Returns the number of nets over the bound and the names of the drivers moved.
+# Returns the number of nets over the bound, the names of the drivers moved and
+# the names of the nets over the bound whose driver has no faster flavour
+# (already SLVT, or no SLVT master).
 source flow/scripts/net_procs.tcl
 proc slew_swap {block bound_ps deferred} {
   set slow_nets 0
   set swapped {}
   set moves {}
+  set left {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver [driver_of $net]
@@ -27,9 +30,15 @@ proc slew_swap {block bound_ps deferred} {
     if {$driver eq "NULL" || $worst <= $bound_ps} continue
     incr slow_nets
     set master [[$driver getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      lappend left [$net getName]
+      continue
+    }
     set faster [[ord::get_db] findMaster ${stem}SL]
-    if {$faster eq "NULL"} continue
+    if {$faster eq "NULL"} {
+      lappend left [$net getName]
+      continue
+    }
     if {$deferred} {
       lappend moves $driver $faster
     } else {
@@ -38,5 +47,5 @@ proc slew_swap {block bound_ps deferred} {
     lappend swapped [$driver getName]
   }
   foreach {driver faster} $moves { $driver swapMaster $faster }
-  return [list $slow_nets $swapped]
+  return [list $slow_nets $swapped $left]
 }
