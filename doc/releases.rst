@@ -52,6 +52,9 @@ What stands on main:
 - The tree stage's long-net cut with copies of clock gates and root-net
   buffers (record K1 to K3), and the ECO's chain trim and leaf split (records
   K4 and K5), in both grades.
+- The ECO's buffer at the loads of a net that stays over the slew bound with
+  an SLVT driver, in both grades, and ECO 2's limit of seven spare groups
+  for its scan gates (record K6).
 
 The trial builds and their figures are in the run record G1 onwards. Design
 review findings 38 to 47 come from the review of the grade.

@@ -1244,7 +1244,11 @@ without them.
      - 10% under the libraries' 320 ps limit at SS. Routing can leave a weak
        driver on a longer wire than placement estimated (run F3b, an AO21x1
        at 323 ps on a 42 um net), and the driver of any pin over the bound
-       moves to SLVT in the same footprint.
+       moves to SLVT in the same footprint. A net still over the bound with
+       an SLVT driver gets a ``BUFx12f`` SLVT buffer (``ECO_SLOW_NET_BUFFER``)
+       at the centre of its loads, which takes them all: in run F22 an SLVT
+       ``BUFx16f`` drove 62 loads in the channel between the two shift-map
+       SRAMs from the far side of one of them, at 334.9 ps at SS.
 
 In run F5a the post-tree repair with the 15 ps setup margin ended at -50.8 ps
 (run F3b, -53.6 ps), still on the ref_in_tvalid path. The ECO found 4 nets over
@@ -1714,7 +1718,11 @@ AND of two inputs. For each chain it
 2. takes the spare that adds the least wire to the chain's path from its end
    through the gate to the output buffer, over all chains at once (an
    assignment of least total by the Kuhn-Munkres method, since nearest pair
-   first left chain 9 without a spare within reach in a trial),
+   first left chain 9 without a spare within reach in a trial), with spares
+   of at most seven groups (``SCAN_GATE_GROUPS``): while the assignment uses
+   more, the used group with the fewest gates, on a tie the one with the most
+   added wire, is taken out and the assignment made again (on run F22's
+   layout the least wire alone used eight),
 3. takes the two inputs off the tie net, connects the chain's end net and the
    ``test_mode`` branch nearest the spare, and connects the spare's output to
    the output buffer through a new net ``scan_out_gated[i]``.
