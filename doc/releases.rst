@@ -54,7 +54,7 @@ What stands on main:
   K4 and K5), in both grades.
 - The ECO's buffer at the loads of a net that stays over the slew bound with
   an SLVT driver, in both grades, and ECO 2's limit of seven spare groups
-  for its scan gates (record K6).
+  for its scan gates (record F23).
 
 The trial builds and their figures are in the run record G1 onwards. Design
 review findings 38 to 47 come from the review of the grade.
