@@ -17,6 +17,7 @@ export SCAN_GATE_GROUPS := 7
 export SCAN_GATE_ROUTE_ITERATIONS := 10
 export SCAN_GATE_REPAIR_ROUNDS := 3
 export SCAN_GATE_REPAIR_MARGIN_UM := 0.02
+export SCAN_GATE_RESTARTS := 2
 SCAN_GATE_SETTINGS := SCAN_CHAINS SCAN_GATE_SIGNAL SCAN_GATE_FUNCTIONS SCAN_GATE_REACH_UM SCAN_GATE_GROUPS SCAN_GATE_ROUTE_ITERATIONS SIGNAL_LAYERS TRUNK_LAYERS ROUTE_ADJUSTMENTS
 
 define eco2_openroad
@@ -43,24 +44,42 @@ $(ECO2_DIR)/4_scan_gates.odb: $(ECO2_DIR)/4_scan_gates.hash
 
 # The router's checker on the result in a session of its own. A marker on a
 # changed net sends the nets through a repair route around every marker so
-# far, up to SCAN_GATE_REPAIR_ROUNDS times; the clean database takes the name
-# that the final stage reads.
+# far, up to SCAN_GATE_REPAIR_ROUNDS times. Markers left after the last round
+# on the cells of spares start the stage again, up to SCAN_GATE_RESTARTS
+# times, with those spares left out of the choice (run F23: a test_mode pin
+# and the tie pin beside it on one OA21 kept their marker through three
+# rounds). The clean database takes the name that the final stage reads.
 $(ECO2_DIR)/5_route.hash: FORCE $(ECO2_DIR)/4_scan_gates.odb
-	$(call eco2_hash,$(ECO2_DIR)/4_scan_gates.odb $(ECO2_DIR)/4_scan_gates_nets.txt $(LOAD) flow/scripts/eco2_2_check.tcl flow/scripts/eco2_3_repair.tcl flow/scripts/eco2_procs.tcl flow/scripts/eco1_procs.tcl,SIGNAL_LAYERS TRUNK_LAYERS SCAN_GATE_ROUTE_ITERATIONS SCAN_GATE_REPAIR_ROUNDS SCAN_GATE_REPAIR_MARGIN_UM)
+	$(call eco2_hash,$(ECO2_DIR)/4_scan_gates.odb $(ECO2_DIR)/4_scan_gates_nets.txt $(ECO2_START_DB) $(LOAD) flow/scripts/eco2_1_scan_gates.tcl flow/scripts/eco2_2_check.tcl flow/scripts/eco2_3_repair.tcl flow/scripts/eco2_procs.tcl flow/scripts/eco1_procs.tcl flow/scripts/net_procs.tcl,$(SCAN_GATE_SETTINGS) SCAN_GATE_REPAIR_ROUNDS SCAN_GATE_REPAIR_MARGIN_UM SCAN_GATE_RESTARTS)
 
 $(ECO2_DIR)/5_route.odb: $(ECO2_DIR)/5_route.hash
-	rm -f $@ $(ECO2_DIR)/4_repair_markers.txt
-	cp $(ECO2_DIR)/4_scan_gates.odb $(ECO2_DIR)/4_repair.odb
-	for round in $$(seq 0 $(SCAN_GATE_REPAIR_ROUNDS)); do \
-	  $(ECO2_ENV) $(OPENROAD) flow/scripts/eco2_2_check.tcl > $(ECO2_LOGS)/eco2_2_check_$$round.log 2>&1 || \
-	    { tail -5 $(ECO2_LOGS)/eco2_2_check_$$round.log; exit 1; }; \
-	  grep "^Scan gates" $(ECO2_LOGS)/eco2_2_check_$$round.log; \
-	  [ -f $@ ] && exit 0; \
-	  [ $$round -lt $(SCAN_GATE_REPAIR_ROUNDS) ] || break; \
-	  $(ECO2_ENV) $(OPENROAD) flow/scripts/eco2_3_repair.tcl > $(ECO2_LOGS)/eco2_3_repair_$$round.log 2>&1 || \
-	    { tail -5 $(ECO2_LOGS)/eco2_3_repair_$$round.log; exit 1; }; \
+	rm -f $@ $(ECO2_DIR)/4_excluded_spares.txt $(ECO2_DIR)/4_marker_spares.txt
+	for attempt in $$(seq 0 $(SCAN_GATE_RESTARTS)); do \
+	  if [ $$attempt -eq 0 ]; then \
+	    cp $(ECO2_DIR)/4_scan_gates.odb $(ECO2_DIR)/4_repair.odb; \
+	    cp $(ECO2_DIR)/4_scan_gates_nets.txt $(ECO2_DIR)/4_repair_nets.txt; \
+	  else \
+	    [ -s $(ECO2_DIR)/4_marker_spares.txt ] || { echo "markers on changed nets away from any spare"; exit 1; }; \
+	    cat $(ECO2_DIR)/4_marker_spares.txt >> $(ECO2_DIR)/4_excluded_spares.txt; \
+	    $(ECO2_ENV) SCAN_GATE_EXCLUDED=$(ECO2_DIR)/4_excluded_spares.txt SCAN_GATE_OUTPUT=4_restart \
+	      $(OPENROAD) flow/scripts/eco2_1_scan_gates.tcl > $(ECO2_LOGS)/eco2_1_scan_gates_$$attempt.log 2>&1 || \
+	      { tail -5 $(ECO2_LOGS)/eco2_1_scan_gates_$$attempt.log; exit 1; }; \
+	    grep "^Scan gates" $(ECO2_LOGS)/eco2_1_scan_gates_$$attempt.log; \
+	    cp $(ECO2_DIR)/4_restart.odb $(ECO2_DIR)/4_repair.odb; \
+	    cp $(ECO2_DIR)/4_restart_nets.txt $(ECO2_DIR)/4_repair_nets.txt; \
+	  fi; \
+	  rm -f $(ECO2_DIR)/4_repair_markers.txt; \
+	  for round in $$(seq 0 $(SCAN_GATE_REPAIR_ROUNDS)); do \
+	    log=$(ECO2_LOGS)/eco2_2_check_$${attempt}_$$round.log; \
+	    $(ECO2_ENV) $(OPENROAD) flow/scripts/eco2_2_check.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep "^Scan gates" $$log; \
+	    [ -f $@ ] && exit 0; \
+	    [ $$round -lt $(SCAN_GATE_REPAIR_ROUNDS) ] || break; \
+	    log=$(ECO2_LOGS)/eco2_3_repair_$${attempt}_$$round.log; \
+	    $(ECO2_ENV) $(OPENROAD) flow/scripts/eco2_3_repair.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  done; \
 	done; \
-	echo "markers on changed nets after $(SCAN_GATE_REPAIR_ROUNDS) repair routes"; exit 1
+	echo "markers on changed nets after $(SCAN_GATE_RESTARTS) restarts of $(SCAN_GATE_REPAIR_ROUNDS) repair routes"; exit 1
 
 # Final database and GDS by release 1.2's scripts
 $(ECO2_DIR)/6_final.hash: FORCE $(ECO2_DIR)/5_route.odb

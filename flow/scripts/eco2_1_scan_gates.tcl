@@ -70,11 +70,24 @@ proc nearest_gating_net {place} {
 # Spare cells that make an AND of two inputs, each input still on its
 # group's tie net. A setting entry is function:chain_pin:gate_pin; the
 # function's other inputs stay tied low (AO22 and OA21 then act as AND2).
+# Spares that an earlier attempt left with markers of the router's checker on
+# their cells (the file SCAN_GATE_EXCLUDED, set by the route stage when it
+# starts again) are not used. Such an attempt writes its database and net
+# list under the name SCAN_GATE_OUTPUT instead of 4_scan_gates.
+set excluded_spares {}
+if {[info exists ::env(SCAN_GATE_EXCLUDED)]} {
+  set handle [open $::env(SCAN_GATE_EXCLUDED)]
+  set excluded_spares [lsort -unique [split [string trim [read $handle]] \n]]
+  close $handle
+  puts "Scan gates: spares left out after markers on their cells: $excluded_spares"
+}
+set output_name [expr {[info exists ::env(SCAN_GATE_OUTPUT)] ? $::env(SCAN_GATE_OUTPUT) : "4_scan_gates"}]
 set spares {}
 foreach entry $::env(SCAN_GATE_FUNCTIONS) {
   lassign [split $entry :] function chain_pin gate_pin
   foreach inst [$block getInsts] {
     if {![string match spare_*_$function [$inst getName]]} continue
+    if {[$inst getName] in $excluded_spares} continue
     set tied 1
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -267,8 +280,8 @@ global_route -end_incremental -congestion_report_file $report_dir/eco2_1_congest
 route_changed $block [dict values $changed] $report_dir/eco2_1_drc.rpt {}
 
 # The changed nets, for the checker's stage
-set handle [open $flow_dir/4_scan_gates_nets.txt w]
+set handle [open $flow_dir/${output_name}_nets.txt w]
 puts $handle [join [lsort [dict keys $changed]] \n]
 close $handle
 check_placement -verbose
-write_db $flow_dir/4_scan_gates.odb
+write_db $flow_dir/$output_name.odb

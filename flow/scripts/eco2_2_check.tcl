@@ -12,7 +12,7 @@ source flow/scripts/eco2_procs.tcl
 read_db $flow_dir/4_repair.odb
 set block [ord::get_db_block]
 
-set handle [open $flow_dir/4_scan_gates_nets.txt]
+set handle [open $flow_dir/4_repair_nets.txt]
 set changed [split [string trim [read $handle]] \n]
 close $handle
 
@@ -23,7 +23,26 @@ drt::check_drc -output_file $report
 set markers [report_markers $report]
 set found [changed_markers $markers $changed]
 puts "Scan gates: [llength $markers] markers of the router's checker, [llength $found] on the [llength $changed] changed nets"
+# The spares whose cells a marker on a changed net touches, for the route
+# stage to leave out if it starts again
+set dbu [$block getDbUnitsPerMicron]
+set spares_hit {}
+foreach marker $found {
+  lassign $marker name layer x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] <= round($x1 * $dbu) && [$box xMax] >= round($x0 * $dbu)
+        && [$box yMin] <= round($y1 * $dbu) && [$box yMax] >= round($y0 * $dbu)} {
+      lappend spares_hit [$inst getName]
+    }
+  }
+}
+set handle [open $flow_dir/4_marker_spares.txt w]
+foreach name [lsort -unique $spares_hit] { puts $handle $name }
+close $handle
 if {[llength $found]} {
+  puts "Scan gates: spares under the markers: [lsort -unique $spares_hit]"
   set handle [open $flow_dir/4_repair_markers.txt a]
   foreach marker $found {
     puts "  $marker"

@@ -8,7 +8,7 @@ source flow/scripts/eco2_procs.tcl
 read_db $flow_dir/4_repair.odb
 set block [ord::get_db_block]
 
-set handle [open $flow_dir/4_scan_gates_nets.txt]
+set handle [open $flow_dir/4_repair_nets.txt]
 set nets {}
 foreach name [split [string trim [read $handle]] \n] {
   set net [$block findNet $name]
