@@ -751,3 +751,23 @@ macro area. The last column names the record of each run that decided something.
      - 0 (ECO route)
      -
      - K4 and K5: the ECO's chain trim, leaf split and slew repair
+   * - F23
+     - 94a5462; clean clone, 7dae5d4's ECO 2 stage pulled in during the run
+     - make signoff RECORD=1: SIGNOFF PASS on jdc and jdc_eco1 with every project script passing; ECO 2's first build stopped on a marker at one spare's pins, and ECO 2 built with the restart of 7dae5d4 gives SIGNOFF PASS jdc_eco2 (signed off by hand after the run's own step); insertion 345.3 ps, skew 49.7 ps, slew 263.1 ps
+     - +9.9 (flow, final), +9.88 (sign-off)
+     - 0
+     - +5.6 (flow), +5.58 (sign-off; ECO 2 +1.44)
+     - 0
+     - 0 (sign-off)
+     -
+     - F23: the ECO's chain trim, leaf split and slow-net buffer
+   * - E3
+     - 94a5462 with spare_110_oa21 left out of ECO 2's choice by hand, on F23's ECO 1 database; 4 threads
+     - ECO 2 without spare_110_oa21: seven groups, 40 changed nets, clean in the second repair round
+     -
+     -
+     -
+     -
+     - 0 (ECO 2's checker)
+     -
+     - F23: the ECO's chain trim, leaf split and slow-net buffer
