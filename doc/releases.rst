@@ -53,8 +53,11 @@ What stands on main:
   buffers (record K1 to K3), and the ECO's chain trim and leaf split (records
   K4 and K5), in both grades.
 - The ECO's buffer at the loads of a net that stays over the slew bound with
-  an SLVT driver, in both grades, and ECO 2's limit of seven spare groups
-  for its scan gates (record F23).
+  an SLVT driver, in both grades, ECO 2's limit of seven spare groups for its
+  scan gates, and its restart without the spares under markers that outlive
+  the repair routes (record F23). Run F23 signed off ``jdc`` and
+  ``jdc_eco1`` on the current RTL, and ``jdc_eco2`` with the restart pulled
+  into the run's clone; no release run has been made on them.
 
 The trial builds and their figures are in the run record G1 onwards. Design
 review findings 38 to 47 come from the review of the grade.

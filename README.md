@@ -28,9 +28,11 @@ pixels of a line cut short, register writes held by a stream of short lines
 either domain. Run F23 (`make signoff THREADS=8 RECORD=1` on a clean clone
 of `94a5462`) built release 1.2's flow and ECO 1 on it and gives
 `SIGNOFF PASS` on `jdc` and on `jdc_eco1`, with every project script
-passing: setup +9.9 ps and hold +5.6 ps, worst slew 263.1 ps at SS, worst
-clock pin 40.2 ps at TT, skew 49.7 ps and insertion delay 345.3 ps at SS
-over every sink.
+passing: setup +9.9 ps at SS and hold +5.6 ps at FF, worst slew 263.1 ps at
+SS, worst clock pin 40.2 ps at TT, skew 49.7 ps and insertion delay 345.3 ps
+at SS over every sink. The ECO's chain trim (`5b6f273`), leaf split
+(`0e4dc93`) and buffer at a slow net's loads (`c089267`) mended run F22's
+misses on the same database up to detailed routing.
 
 ECO 2's build in F23 stopped: a marker between a `test_mode` pin and the
 tie pin beside it on one spare `OA21x2` outlived the three repair routes.
