@@ -1751,8 +1751,9 @@ start the stage again from ECO 1's database with those spares left out of the
 choice, at most twice (``SCAN_GATE_RESTARTS``); in run F23 the ``test_mode``
 pin B of one ``OA21x2`` and the tie pin A2 beside it kept a marker through
 three repair routes. A marker still on a changed net after the last restart,
-or one over no spare, stops the stage. The checker's other markers lie on release 1.2's own wiring at the
-edges of its tiles (record M1) and are counted. No cell is added, moved,
+or one over no spare, stops the stage. The checker's other markers lie on
+release 1.2's own wiring at the edges of its tiles (record M1) and are
+counted. No cell is added, moved,
 removed or resized, and no base layer changes, which sign-off's frozen check
 holds to.
 
