@@ -24,17 +24,26 @@ set markers [report_markers $report]
 set found [changed_markers $markers $changed]
 puts "Scan gates: [llength $markers] markers of the router's checker, [llength $found] on the [llength $changed] changed nets"
 # The spares whose cells a marker on a changed net touches, for the route
-# stage to leave out if it starts again
+# stage to leave out if it starts again. A marker on a cell's edge counts
+# (markers can be lines), so the test keeps the edges, unlike
+# boxes_overlap of eco1_procs.tcl.
 set dbu [$block getDbUnitsPerMicron]
-set spares_hit {}
-foreach marker $found {
-  lassign $marker name layer x0 y0 x1 y1
+set spare_boxes {}
+if {[llength $found]} {
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
-    if {[$box xMin] <= round($x1 * $dbu) && [$box xMax] >= round($x0 * $dbu)
-        && [$box yMin] <= round($y1 * $dbu) && [$box yMax] >= round($y0 * $dbu)} {
-      lappend spares_hit [$inst getName]
+    lappend spare_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set spares_hit {}
+foreach marker $found {
+  lassign $marker name layer x0 y0 x1 y1
+  foreach spare $spare_boxes {
+    lassign $spare spare_name left bottom right top
+    if {$left <= round($x1 * $dbu) && $right >= round($x0 * $dbu)
+        && $bottom <= round($y1 * $dbu) && $top >= round($y0 * $dbu)} {
+      lappend spares_hit $spare_name
     }
   }
 }
