@@ -170,8 +170,8 @@ constraints, sign-off's lock, design, bench, coverage and mutant checks on
 `jdc_eco1` and `jdc_eco2`, the flows of release 1.2 and of the grade through
 global placement, side by side on half the threads each, with their own checks
 and `signoff run --early`, and the four-state reset simulation on the RTL and
-the synthesized netlist. `.ci/run` on a clean clone of `3b2d82d` (8 threads)
-passed in 12.6 minutes; the commits after it change only documents.
+the synthesized netlist. `.ci/run` on a clean clone of `e9af28a` (8 threads)
+passed in 17.3 minutes; the commit after it changes only this line.
 
 ## Build and sign-off
 
